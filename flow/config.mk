@@ -17,13 +17,14 @@ export CORNER = WC
 export VT_FLAVOURS = L SL
 
 # FLOORPLAN
+# The dies in um, fixed at RTL freeze: the frozen netlist at 42% starting utilization and a width of 1.6
+# times the height gave A0, and B0 keeps its height and cedes an east strip to reach 48%. The floorplan
+# check reports the utilization that a netlist gives them.
+die_a0 = 308.016 192.510
+die_b0 = 269.676 192.510
 utilization_a0 = 42
 utilization_b0 = 48
-export CORE_UTILIZATION = $(utilization_$(VARIANT))
-
-# The outline is 1.6 times as wide as it is high. OpenROAD takes the aspect ratio as height over width.
 export OUTLINE_WIDTH_TO_HEIGHT = 1.6
-export CORE_ASPECT_RATIO = 0.625
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

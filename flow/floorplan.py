@@ -83,32 +83,24 @@ def snap(value, step):
     return round(round(value / step) * step, 6)
 
 
-def outline(area, utilization, height_rows=None, ratio=1.6):
-    """Die and core boxes for a core that holds area at the given utilization."""
-    core_area = area / (utilization / 100.0)
-    if height_rows is None:
-        # (ratio * h - 2m) * (h - 2m) = core area, with h the die height
-        m = CORE_MARGIN
-        b = -(2 * m * ratio + 2 * m)
-        c = 4 * m * m - core_area
-        die_height = (-b + math.sqrt(b * b - 4 * ratio * c)) / (2 * ratio)
-        height_rows = round((die_height - 2 * m) / ROW_HEIGHT)
-        core_height = height_rows * ROW_HEIGHT
-        core_sites = round((ratio * (core_height + 2 * m) - 2 * m) / SITE_WIDTH)
-    else:
-        core_height = height_rows * ROW_HEIGHT
-        core_sites = round(core_area / core_height / SITE_WIDTH)
-    core_width = core_sites * SITE_WIDTH
-    die = (0.0, 0.0, round(core_width + 2 * CORE_MARGIN, 6), round(core_height + 2 * CORE_MARGIN, 6))
+def outline(width, height, area):
+    """Die and core boxes for a fixed die, and the utilization that the netlist gives it."""
+    core_width = width - 2 * CORE_MARGIN
+    core_height = height - 2 * CORE_MARGIN
+    sites = round(core_width / SITE_WIDTH)
+    rows = round(core_height / ROW_HEIGHT)
+    if abs(sites * SITE_WIDTH - core_width) > 1e-6 or abs(rows * ROW_HEIGHT - core_height) > 1e-6:
+        sys.exit(f"floorplan: a die of {width} x {height} um leaves a core off the site grid")
+    die = (0.0, 0.0, width, height)
     core = (CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + core_width, 6), round(CORE_MARGIN + core_height, 6))
     return {
         "die": die,
         "core": core,
-        "rows": height_rows,
-        "sites": core_sites,
+        "rows": rows,
+        "sites": sites,
         "core_area_um2": round(core_width * core_height, 1),
         "utilization_pct": round(100.0 * area / (core_width * core_height), 2),
-        "width_to_height": round(die[2] / die[3], 4),
+        "width_to_height": round(width / height, 4),
     }
 
 
@@ -118,9 +110,8 @@ def main():
     parser.add_argument("--top", default="arras_gfu")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--variant", choices=["a0", "b0"], required=True)
-    parser.add_argument("--utilization-a0", type=float, required=True)
-    parser.add_argument("--utilization-b0", type=float, required=True)
-    parser.add_argument("--width-to-height", type=float, required=True)
+    parser.add_argument("--die-a0", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--die-b0", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -143,9 +134,9 @@ def main():
     area = cell_area + macro_area
 
     # OUTLINES
-    # A0 sets the height at its own utilization; B0 keeps that height and loses an east strip.
-    a0 = outline(area, args.utilization_a0, ratio=args.width_to_height)
-    b0 = outline(area, args.utilization_b0, height_rows=a0["rows"])
+    # Both dies were fixed at RTL freeze, so that a later netlist moves neither the die nor the pins.
+    a0 = outline(*args.die_a0, area)
+    b0 = outline(*args.die_b0, area)
     chosen = a0 if args.variant == "a0" else b0
     span = (SPAN_WEST, round(b0["die"][2] - SPAN_EAST_CLEARANCE, 3))
 

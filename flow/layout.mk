@@ -31,13 +31,12 @@ place: $(PLACE_DIR)/place.odb
 # FLOORPLAN
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) flow/floorplan.py flow/macros.py flow/pins.py flow/floorplan.tcl \
         flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl $(LAYOUT_LEFS) $(SS_LIBS) FORCE
-	$(call write-stamp,$(TOOL_VERSIONS) $(VARIANT) $(utilization_a0) $(utilization_b0) $(OUTLINE_WIDTH_TO_HEIGHT) $(VT_FLAVOURS))
+	$(call write-stamp,$(TOOL_VERSIONS) $(VARIANT) $(die_a0) $(die_b0) $(VT_FLAVOURS))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	rm -f $@
 	python3 -B flow/floorplan.py --netlist $(SYNTH_NETLIST) --top $(DESIGN) --lef $(LAYOUT_LEFS) --variant $(VARIANT) \
-	    --utilization-a0 $(utilization_a0) --utilization-b0 $(utilization_b0) \
-	    --width-to-height $(OUTLINE_WIDTH_TO_HEIGHT) --out $(FLOORPLAN_DIR) | tee $(FLOORPLAN_DIR)/outline.txt
+	    --die-a0 $(die_a0) --die-b0 $(die_b0) --out $(FLOORPLAN_DIR) | tee $(FLOORPLAN_DIR)/outline.txt
 	python3 -B flow/macros.py --outline $(FLOORPLAN_DIR)/outline.json --netlist $(SYNTH_NETLIST) --top $(DESIGN) \
 	    --lef $(MACRO_LEFS) --out $(FLOORPLAN_DIR)/macros.tcl > $(FLOORPLAN_DIR)/macros.txt
 	python3 -B flow/pins.py --outline $(FLOORPLAN_DIR)/outline.json --macros $(FLOORPLAN_DIR)/macros.json \

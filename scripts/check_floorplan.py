@@ -529,6 +529,9 @@ def main():
                  f"{start:.2f}% of a {core_width:.2f} x {core_height:.2f} um core "
                  f"({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros in the netlist)")
     die_width, die_height = die[2] - die[0], die[3] - die[1]
+    fixed = [float(value) for value in (settings.get(f"die_{args.variant}") or "").split()]
+    check.result("fixed die", len(fixed) == 2 and abs(die_width - fixed[0]) < 1e-3 and abs(die_height - fixed[1]) < 1e-3,
+                 f"die {die_width:.3f} x {die_height:.3f} um, flow sets {' x '.join(f'{v:.3f}' for v in fixed) or 'nothing'}")
     if args.variant == "a0":
         check.result("outline", abs(die_width / die_height - WIDTH_TO_HEIGHT) <= 0.01,
                      f"die {die_width:.3f} x {die_height:.3f} um, width {die_width / die_height:.3f} times the height")
@@ -603,8 +606,8 @@ def main():
                  f"{signal_pins} signal pins" + (f", {len(misplaced)} off their edge or layer, such as {misplaced[0]}" if misplaced else
                                         ", each on its edge: north M5/M7, south M5/M7, east and west M4/M6"))
 
-    b0_core_width = (cell_area + macro_area) / (UTILIZATION["b0"] / 100.0) / core_height
-    bound = b0_core_width + (core[0] - die[0]) + (die[2] - core[2]) - B0_CORNER_CLEARANCE
+    b0_die = [float(value) for value in (settings.get("die_b0") or "0 0").split()]
+    bound = b0_die[0] - B0_CORNER_CLEARANCE
     beyond = [name for name, side in sides.items() if side in ("north", "south") and pins[name]["location"][0] > bound]
     widest = max(pins[name]["location"][0] for name, side in sides.items() if side in ("north", "south"))
     check.result("B0 span", not beyond, f"north and south pins end at x {widest:.2f} um, bound {bound:.2f} um"
