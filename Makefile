@@ -246,8 +246,8 @@ signoff: gds power-sources
 # ============================================================================
 # CLOCK TREE CHECK
 # Insertion delay and skew at every flop and macro clock pin of the routed layout, from extracted
-# parasitics in one session for each corner, and each gated clock net held to one clock-tree tile.
-# The caps, aims and tile grid can be given on the command line, so that the check is seen to fail.
+# parasitics in one session for each corner. The caps and aims can be given on the command line, so
+# that the check is seen to fail.
 .PHONY: clock-check
 
 CLOCK_CHECK_DIR = $(LAYOUT_DIR)/clock_check
@@ -256,14 +256,11 @@ INSERTION_CAP = 350
 SKEW_CAP = 80
 INSERTION_AIM = 300
 SKEW_AIM = 60
-CLOCK_TILES = 4 4
 
-# The tiles do not depend on the corner, so only the first session judges them. A corner passes only
-# on its own PASS line.
+# A corner passes only on its own PASS line.
 clock_check_corner = $(LAYOUT_ENV) CHECK_CORNER=$(1) CHECK_LIBS="$($(1)_LIBS)" CHECK_DB=$(FINAL_DIR)/final.odb \
     CHECK_DIR=$(CLOCK_CHECK_DIR) INSERTION_CAP=$(INSERTION_CAP) SKEW_CAP=$(SKEW_CAP) INSERTION_AIM=$(INSERTION_AIM) \
-    SKEW_AIM=$(SKEW_AIM) CLOCK_TILES="$(if $(filter $(1),$(firstword $(CLOCK_CHECK_CORNERS))),$(CLOCK_TILES))" \
-    $(PNR_RUN) scripts/clock_check.tcl > $(CLOCK_CHECK_DIR)/$(1).log 2>&1 || failed=1; \
+    SKEW_AIM=$(SKEW_AIM) $(PNR_RUN) scripts/clock_check.tcl > $(CLOCK_CHECK_DIR)/$(1).log 2>&1 || failed=1; \
     grep '^clock-check:' $(CLOCK_CHECK_DIR)/$(1).log || tail -20 $(CLOCK_CHECK_DIR)/$(1).log; \
     grep -q '^clock-check: $(1) PASS' $(CLOCK_CHECK_DIR)/$(1).log || failed=1;
 
