@@ -150,6 +150,7 @@ model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 include flow/layout.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/arras_gfu.toml

@@ -40,7 +40,8 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	python3 -B flow/macros.py --outline $(FLOORPLAN_DIR)/outline.json --netlist $(SYNTH_NETLIST) --top $(DESIGN) \
 	    --lef $(MACRO_LEFS) --out $(FLOORPLAN_DIR)/macros.tcl > $(FLOORPLAN_DIR)/macros.txt
 	python3 -B flow/pins.py --outline $(FLOORPLAN_DIR)/outline.json --macros $(FLOORPLAN_DIR)/macros.json \
-	    --netlist $(SYNTH_NETLIST) --top $(DESIGN) --out $(FLOORPLAN_DIR)/pins.tcl | tee $(FLOORPLAN_DIR)/pins.txt
+	    --netlist $(SYNTH_NETLIST) --top $(DESIGN) --out $(FLOORPLAN_DIR)/pins.tcl \
+	    --order $(FLOORPLAN_DIR)/pin_order.txt | tee $(FLOORPLAN_DIR)/pins.txt
 	$(LAYOUT_ENV) STAGE_DIR=$(FLOORPLAN_DIR) $(PNR_RUN) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	    || { tail -30 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 

@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="arras_gfu")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--order")
     args = parser.parse_args()
 
     figures = json.loads(Path(args.outline).read_text())
@@ -156,6 +157,22 @@ def main():
                          f"-location {{{location[0]:.3f} {location[1]:.3f}}} -force_to_die_boundary")
         lines.append("")
     Path(args.out).write_text("\n".join(lines))
+
+    # PIN ORDER
+    # North and south run from west to east, west and east from south to north. A position is the pin's
+    # centre along its edge, in um from the die's lower left corner.
+    if args.order:
+        rows = [f"# {args.top} {figures['variant'].upper()} pin order, from flow/pins.py for make handoff",
+                f"# {'edge':<6} {'index':>5}  {'pin':<20} {'layer':<5} {'x_um':>9} {'y_um':>9}"]
+        for edge in ("north", "west", "east", "south"):
+            edge_pins = sorted((position, name, layer) for name, (side, layer, position) in placed.items() if side == edge)
+            for index, (position, name, layer) in enumerate(edge_pins):
+                if edge in ("north", "south"):
+                    x, y = position, die_y1 if edge == "north" else 0.0
+                else:
+                    x, y = die_x1 if edge == "east" else 0.0, position
+                rows.append(f"{edge:<8} {index:>5}  {name:<20} {layer:<5} {x:>9.3f} {y:>9.3f}")
+        Path(args.order).write_text("\n".join(rows) + "\n")
 
     counts = {edge: sum(1 for side, _, _ in placed.values() if side == edge) for edge in ("north", "west", "east", "south")}
     print("pins " + ", ".join(f"{edge} {count}" for edge, count in counts.items()))

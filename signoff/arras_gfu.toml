@@ -52,3 +52,17 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# HAND-OFF VIEWS
+# make handoff writes them from the routed layout, and make handoff-views copies them here.
+[[rebuilt]]
+committed = "views/a0/arras_gfu.lef"
+built = "build/arras_gfu/handoff/arras_gfu.lef"
+
+[[rebuilt]]
+committed = "views/a0/arras_gfu_*.lib"
+built = "build/arras_gfu/handoff/arras_gfu_*.lib"
+
+[[rebuilt]]
+committed = "views/a0/arras_gfu_pins.txt"
+built = "build/arras_gfu/handoff/arras_gfu_pins.txt"
