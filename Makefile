@@ -221,6 +221,18 @@ vt-check: $(VT_CHECK_DEF) $(SYNTH_NETLIST)
 	python3 -B scripts/vt_mix.py --def $(VT_CHECK_DEF) --netlist $(SYNTH_NETLIST) --lef $(LAYOUT_LEFS) \
 	    --variant $(VARIANT)
 
+# WORST PATHS
+# The worst setup paths of each path group on the placed layout at SS, for comparing placements.
+.PHONY: worst-paths
+
+WORST_PATHS = 20
+
+worst-paths: $(PLACE_DIR)/place.odb scripts/worst_paths.tcl $(FUNC_SDC)
+	$(LAYOUT_ENV) WORST_PATHS=$(WORST_PATHS) $(PNR_RUN) scripts/worst_paths.tcl > $(PLACE_DIR)/worst_paths.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/worst_paths.log; exit 1; }
+	grep -E '^worst slack|^tns' $(PLACE_DIR)/worst_paths.log
+	@echo "report in $(PLACE_DIR)/worst_paths.log"
+
 # ============================================================================
 # WHOLE SIGN-OFF
 # Rebuilds the layout from the committed files to GDS, writes the supply bumps for the drop analysis,

@@ -211,7 +211,7 @@ Units and memories
      - AXI4-Lite slave and staging word, on ``axi_clk``
      -
    * - ``gfu_regs``
-     - ID, STATUS and polynomial access, table access sequencing, 64-cycle time-out, on ``clk``
+     - request copy, ID, STATUS and polynomial access, table access sequencing, 64-cycle time-out, on ``clk``
      -
    * - ``gfu_sram_sp``, ``gfu_sram_2p``, ``gfu_clock_gate``
      - wrappers for the macros and the integrated clock gate (``ICGx2_ASAP7_75t_L``)
@@ -310,6 +310,31 @@ counter. The two sides talk by a four-phase level handshake (request from the AX
 side) without synchronizers, since the clocks are synchronous and every path between them is timed at the core
 period.
 
+``gfu_regs`` copies the request (write flag, address, and the polynomial bytes of the write data and strobes) into
+``clk`` registers at the edge where it first sees it, and decodes only the copy. The address decode, the polynomial
+read and the response select therefore start from ``clk`` registers and get a whole core cycle, and the ``axi_clk``
+request registers reach only the copy and the handshake state. A POLY write and the first try at a table macro
+happen in the cycle after the copy, so the copy delays neither, but a register read answers one ``axi_clk`` cycle
+later than it would without it, because its acknowledge then misses an ``axi_clk`` edge. With the macro free, an
+access takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - access
+     - ``clk`` cycles from acceptance to BVALID or RVALID
+     - ``axi_clk`` cycles
+   * - staging write
+     - 2
+     - 1
+   * - ID, STATUS or POLY read, POLY write, SLVERR for the address
+     - 6
+     - 3
+   * - table commit or table read
+     - 6
+     - 3
+
 Clocks, resets and test modes
 =============================
 
@@ -332,8 +357,11 @@ Both resets are synchronous and active low, and a port accepts nothing while the
 - The core's half of the handshake and the table-access sequencer in ``gfu_regs`` take the same stretched reset.
   After a one-cycle pulse the AXI side may drop its request only at the ``clk`` edge after the pulse, and a core
   half on the bare ``rst_n`` would already be out of reset at that edge and take the request again.
-- ``gfu_regs`` takes a request within 4 ``clk`` cycles of its acceptance on the AXI port and tries the macro at 64
-  consecutive edges. This fixes the time-out window that the interface document gives.
+- ``axi_rst_n`` clears the staging word at its ``axi_clk`` edge, and the core's half follows at the next ``clk``
+  edge. A table access still waiting in ``gfu_regs`` at that edge is held off there, or a commit would write the
+  cleared word under the copied write flag.
+- ``gfu_regs`` copies a request at the third ``clk`` edge after its acceptance on the AXI port and tries the macro
+  at the 64 consecutive edges from the fourth. This fixes the time-out window that the interface document gives.
 
 ``rst_n`` reaches every control flop in the cycle in which it is sampled. It cannot be registered first, because
 an operation in P5 at that edge would then still leave a valid result.

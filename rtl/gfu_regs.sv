@@ -41,7 +41,7 @@ module gfu_regs (
 
   typedef enum logic [2:0] {
     IDLE,
-    POLY_WRITE,
+    REQUEST,
     TABLE,
     TABLE_DATA,
     DONE
@@ -60,6 +60,36 @@ module gfu_regs (
     core_reset_seen <= !rst_n || core_reset_last;
   end
 
+  // REQUEST COPY
+
+  // The request is copied at the edge where IDLE first sees req, and every
+  // decode below works from the copy in the cycles after, which keeps the AXI
+  // flops off the decode and read-data paths. Only the polynomial bytes of
+  // the write data and strobes are copied.
+  state_t      state;
+  logic        capture;
+  logic        clk_request;
+  logic        request_write;
+  logic [15:2] request_address;
+  logic [23:0] request_data;
+  logic [2:0]  request_strobes;
+
+  assign capture = state == IDLE && req;
+
+  gfu_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
+    request_write <= req_write;
+    request_address <= req_addr;
+    request_data <= req_wdata[23:0];
+    request_strobes <= req_wstrb[2:0];
+  end
+
   // ADDRESS DECODE
 
   logic is_id;
@@ -67,12 +97,14 @@ module gfu_regs (
   logic is_poly;
   logic is_profile;
   logic is_pattern;
+  logic is_table;
 
-  assign is_id = req_addr == 14'h0000;
-  assign is_status = req_addr == 14'h0001;
-  assign is_poly = req_addr[15:5] == 11'h008;
-  assign is_profile = (req_addr[15:12] == 4'h1) || (req_addr[15:12] == 4'h2);
-  assign is_pattern = req_addr[15:14] == 2'b01;
+  assign is_id = request_address == 14'h0000;
+  assign is_status = request_address == 14'h0001;
+  assign is_poly = request_address[15:5] == 11'h008;
+  assign is_profile = (request_address[15:12] == 4'h1) || (request_address[15:12] == 4'h2);
+  assign is_pattern = request_address[15:14] == 2'b01;
+  assign is_table = is_profile || is_pattern;
 
   // POLYNOMIAL PORT
 
@@ -80,36 +112,41 @@ module gfu_regs (
 
   always_comb begin
     for (int b = 0; b < 3; b++) begin
-      poly_merged[8 * b +: 8] = req_wstrb[b] ? req_wdata[8 * b +: 8] : poly_rdata[8 * b +: 8];
+      poly_merged[8 * b +: 8] = request_strobes[b] ? request_data[8 * b +: 8] : poly_rdata[8 * b +: 8];
     end
   end
 
-  assign poly_raddr = req_addr[4:2];
-  assign poly_waddr = req_addr[4:2];
+  assign poly_raddr = request_address[4:2];
+  assign poly_waddr = request_address[4:2];
   assign poly_wdata = poly_merged;
+  assign poly_we = state == REQUEST && is_poly && request_write;
 
   // TABLE PORTS
 
-  state_t     state;
+  // A table access waits from REQUEST on, the cycle after the copy. The
+  // tables have no reset, so a waiting access is held off at an edge where
+  // rst_n is sampled low; otherwise a commit could land as the reset starts.
+  // It is also held off once the AXI reset is seen, because that reset has
+  // cleared the staging word while the copied write flag is still set.
+  logic       table_wait;
   logic       table_grant;
   logic [5:0] wait_count;
 
-  // The tables have no reset, so a waiting access is held off at an edge where
-  // rst_n is sampled low; otherwise a commit could land as the reset starts.
-  assign profile_req = state == TABLE && is_profile && rst_n;
-  assign profile_we = req_write;
-  assign profile_sel = req_addr[4:3];
-  assign profile_addr = {req_addr[13], req_addr[11:5]};
+  assign table_wait = (state == REQUEST || state == TABLE) && rst_n && !axi_reset_seen;
+
+  assign profile_req = table_wait && is_profile;
+  assign profile_we = request_write;
+  assign profile_sel = request_address[4:3];
+  assign profile_addr = {request_address[13], request_address[11:5]};
   assign profile_wdata = stage_data[63:0];
 
-  assign pattern_req = state == TABLE && is_pattern && rst_n;
-  assign pattern_we = req_write;
-  assign pattern_sel = req_addr[7:5];
-  assign pattern_addr = req_addr[13:8];
+  assign pattern_req = table_wait && is_pattern;
+  assign pattern_we = request_write;
+  assign pattern_sel = request_address[7:5];
+  assign pattern_addr = request_address[13:8];
   assign pattern_wdata = stage_data;
 
   assign table_grant = profile_grant || pattern_grant;
-  assign poly_we = state == POLY_WRITE;
 
   // READ DATA
 
@@ -128,7 +165,7 @@ module gfu_regs (
     end
   end
 
-  assign table_word = is_profile ? profile_rdata[32 * req_addr[2] +: 32] : pattern_rdata[32 * req_addr[4:2] +: 32];
+  assign table_word = is_profile ? profile_rdata[32 * request_address[2] +: 32] : pattern_rdata[32 * request_address[4:2] +: 32];
 
   // REQUEST SEQUENCE
 
@@ -143,9 +180,11 @@ module gfu_regs (
 
   assign clear = !rst_n || core_reset_seen || axi_reset_seen;
   assign ack = state == DONE;
-  assign register_read = (is_id || is_status || is_poly) && !req_write;
+  assign register_read = (is_id || is_status || is_poly) && !request_write;
   assign timeout = state == TABLE && !table_grant && wait_count == WAIT_LIMIT && !axi_reset_seen;
 
+  // REQUEST writes a polynomial, loads a register response, or starts a
+  // table wait that is granted at once or goes on in TABLE.
   always_ff @(posedge clk) begin
     if (clear) begin
       state <= IDLE;
@@ -155,21 +194,22 @@ module gfu_regs (
         IDLE: begin
           wait_count <= '0;
           if (req) begin
-            if (is_profile || is_pattern) begin
-              state <= TABLE;
-            end else if (is_poly && req_write) begin
-              state <= POLY_WRITE;
-            end else begin
-              state <= DONE;
-            end
+            state <= REQUEST;
           end
         end
-        POLY_WRITE: begin
-          state <= DONE;
+        REQUEST: begin
+          if (!is_table) begin
+            state <= DONE;
+          end else if (table_grant) begin
+            state <= request_write ? DONE : TABLE_DATA;
+          end else begin
+            state <= TABLE;
+            wait_count <= wait_count + 6'd1;
+          end
         end
         TABLE: begin
           if (table_grant) begin
-            state <= req_write ? DONE : TABLE_DATA;
+            state <= request_write ? DONE : TABLE_DATA;
           end else if (timeout) begin
             state <= DONE;
           end else begin
@@ -199,7 +239,7 @@ module gfu_regs (
   logic load_response;
   logic clk_response;
 
-  assign load_response = (state == IDLE && req) || timeout || state == TABLE_DATA;
+  assign load_response = state == REQUEST || timeout || state == TABLE_DATA;
 
   gfu_clock_gate u_gate_response (
     .clk         (clk),
@@ -216,7 +256,7 @@ module gfu_regs (
       ack_error <= 1'b1;
       ack_rdata <= '0;
     end else begin
-      ack_error <= !(is_profile || is_pattern || (is_poly && req_write) || register_read);
+      ack_error <= !(is_table || (is_poly && request_write) || register_read);
       ack_rdata <= register_read ? register_word : '0;
     end
   end
