@@ -192,7 +192,7 @@ scan-sim: $(SCAN_SIM_NETLIST)
 # RESET AND UNKNOWN VALUES
 # Each run passes when the bench ends with XPROP PASS and the simulator exits with 0. XPROP_PATCH
 # names a change to a copy of the RTL, such as a case in tests/cases, for a run that must fail.
-XPROP_DIR = $(BUILD)/xprop
+XPROP_DIR = $(LAYOUT_DIR)/xprop
 XPROP_PATCH ?=
 XPROP_RTL = $(if $(XPROP_PATCH),$(addprefix $(XPROP_DIR)/,$(RTL_FILES)),$(RTL_FILES))
 
@@ -246,7 +246,9 @@ SIGNOFF_VARIANT_CONFIG = signoff/$(DESIGN)$(if $(filter b0,$(VARIANT)),_b0).toml
 power-sources: $(FINAL_DIR)/final.def scripts/power_sources.py
 	python3 -B scripts/power_sources.py --def $(FINAL_DIR)/final.def --layer M9 --out $(POWER_SOURCES)
 
-signoff: gds power-sources
+# B0's sign-off holds its layout to A0's final one ([frozen]), so A0 is built first, and its pins are
+# compared with A0's.
+signoff: gds power-sources $(if $(filter b0,$(VARIANT)),$(BUILD)/final/final.def)
 	@failed=0; \
 	signoff run $(SIGNOFF_VARIANT_CONFIG) -j $(THREADS) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check || failed=1; \
@@ -254,6 +256,7 @@ signoff: gds power-sources
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_NETLIST=$(FINAL_DIR)/final.v || failed=1; \
 	$(MAKE) --no-print-directory xprop || failed=1; \
 	$(MAKE) --no-print-directory clock-check || failed=1; \
+	$(if $(filter b0,$(VARIANT)),$(MAKE) --no-print-directory pin-compare || failed=1;) \
 	exit $$failed
 
 # ============================================================================
@@ -279,6 +282,7 @@ clock_check_corner = $(LAYOUT_ENV) CHECK_CORNER=$(1) CHECK_LIBS="$($(1)_LIBS)" C
 
 clock-check: $(FINAL_DIR)/final.odb scripts/clock_check.tcl $(FUNC_SDC)
 	@mkdir -p $(CLOCK_CHECK_DIR)
+	@echo "clock-check: $(FINAL_DIR)/final.odb, logs in $(CLOCK_CHECK_DIR)"
 	@failed=0; \
 	$(foreach corner,$(CLOCK_CHECK_CORNERS),$(call clock_check_corner,$(corner))) \
 	exit $$failed

@@ -22,7 +22,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TE
 # The placed netlist, scan chains and all, for equivalence against the RTL.
 PLACED_NETLIST = $(PLACE_DIR)/place.v
 
-.PHONY: floorplan scan place floorplan-check layout-picture
+.PHONY: floorplan scan place floorplan-check pin-compare layout-picture
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 scan: $(SCAN_DIR)/scan.odb
@@ -69,11 +69,31 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 $(PLACE_DIR)/place.def $(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb
 
 # CHECKS
-# B0's pins are also held to A0's placed pins.
-floorplan-check: $(PLACE_DIR)/place.def $(if $(filter b0,$(VARIANT)),$(BUILD)/place/place.def)
+# B0's placed pins are also compared with A0's. Both parts run, and the target fails if either did.
+floorplan-check: $(PLACE_DIR)/place.def
+	@echo "floorplan-check: $(PLACE_DIR)/place.def"
+	@failed=0; \
 	python3 -B scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --netlist $(SYNTH_NETLIST) --top $(DESIGN) \
-	    --lef $(LAYOUT_LEFS) --config flow/config.mk --variant $(VARIANT) \
-	    $(if $(filter b0,$(VARIANT)),--against $(BUILD)/place/place.def)
+	    --lef $(LAYOUT_LEFS) --config flow/config.mk --variant $(VARIANT) || failed=1; \
+	$(if $(filter b0,$(VARIANT)),$(MAKE) --no-print-directory pin-compare PIN_COMPARE_A0=$(BUILD)/place/place.def \
+	    PIN_COMPARE_B0=$(PLACE_DIR)/place.def || failed=1;) \
+	exit $$failed
+
+# PIN COMPARISON
+# B0's pins against A0's, from the routed layouts unless other DEFs are named, such as the case in
+# tests/cases that must fail.
+PIN_COMPARE_A0 ?= $(BUILD)/final/final.def
+PIN_COMPARE_B0 ?= $(BUILD)_b0/final/final.def
+
+pin-compare: $(PIN_COMPARE_A0) $(PIN_COMPARE_B0) scripts/compare_pins.py
+	python3 -B scripts/compare_pins.py --a0 $(PIN_COMPARE_A0) --b0 $(PIN_COMPARE_B0)
+
+# The comparisons need the other outline's layout, which a make of that outline brings up to date.
+OTHER_VARIANT = $(if $(filter b0,$(VARIANT)),a0,b0)
+OTHER_LAYOUT_DIR = $(if $(filter b0,$(VARIANT)),$(BUILD),$(BUILD)_b0)
+
+$(OTHER_LAYOUT_DIR)/place/place.def $(OTHER_LAYOUT_DIR)/final/final.def: FORCE
+	$(MAKE) --no-print-directory VARIANT=$(OTHER_VARIANT) $@
 
 # PICTURE
 layout-picture: doc/layout_$(VARIANT).png

@@ -480,7 +480,6 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--variant", choices=["a0", "b0"], required=True)
-    parser.add_argument("--against", help="the A0 DEF that B0's pins are held to")
     args = parser.parse_args()
 
     check = Check()
@@ -619,27 +618,6 @@ def main():
     east_bits = [int(re.search(r"\[(\d+)\]", name).group(1)) for _, name in east]
     check.result("pin order", lanes == sorted(lanes) and east_bits == sorted(east_bits),
                  "north bits by lane from the west, east bits in order from the south")
-
-    if args.against:
-        reference = read_def(args.against)
-        moved = []
-        for name, entry in pins.items():
-            if entry["use"] in ("POWER", "GROUND"):
-                continue
-            old = reference["pins"].get(name)
-            if old is None or entry["location"] is None or old["location"] is None:
-                moved.append(name)
-                continue
-            if sides.get(name) == "east":
-                same = (abs((die[2] - entry["location"][0]) - (reference["die"][2] - old["location"][0])) < 1e-3
-                        and abs(entry["location"][1] - old["location"][1]) < 1e-3)
-            else:
-                same = all(abs(a - b) < 1e-3 for a, b in zip(entry["location"], old["location"]))
-            if not same or entry["layer"] != old["layer"]:
-                moved.append(name)
-        check.result("pins against A0", not moved and abs(die_height - (reference["die"][3] - reference["die"][1])) < 1e-3,
-                     f"{signal_pins - len(moved)} of {signal_pins} pins kept (east pins by their distance from the edge)"
-                     + (f"; moved: {', '.join(moved[:4])}" if moved else ""))
 
     # ROUTING LAYERS AND POWER
     order = [name for name, info in layers.items() if info.get("type") == "ROUTING"]

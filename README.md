@@ -82,8 +82,9 @@ It runs the model's tests, the sign-off checks `lock`, `design`, `bench`, `cover
 through placement with its stage checks, the early sign-off on the placed layout, the floorplan and scan check,
 and equivalence of the placed netlist to the RTL. `make signoff` builds A0 to GDS and runs the whole sign-off
 and the own checks. Other targets: `synth`, `place`, `cts`, `route`, `final`, `gds`, `bench`, `equivalence`,
-`scan-sim`, `xprop`, `vt-check`, `clock-check`, `floorplan-check`, `layout-picture`, and `VARIANT=b0` for the
-B0 outline. `build/` may be a link to a scratch folder.
+`scan-sim`, `xprop`, `vt-check`, `clock-check`, `floorplan-check`, `pin-compare` (B0's pins against A0's),
+`layout-picture`, and `VARIANT=b0` for the B0 outline, whose `make signoff VARIANT=b0` also builds A0 to its
+final layout for the comparisons. `build/` may be a link to a scratch folder.
 
 ## Tools
 
