@@ -7,15 +7,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # The rails on M1 and M2 rise in via stacks to M7 straps, which the M8 and M9 mesh feeds. Signals keep at
 # least 95% of the tracks of M3 to M7: each M7 pair takes about 10 of 253 tracks, and each stack blocks
-# about 9 M3 and 7 M5 tracks under its strap. The M7 straps stop at every macro halo, so the rows in the
-# 24 um channels between the pattern towers reach M7 only inside the channel. A pitch of 10.8 puts two or
-# three straps of each net there, where 16.2 left one and rails fed from one side over 14 um.
+# about 9 M3 and 7 M5 tracks under its strap. A pitch of 10.8 puts two or three straps of each net in the
+# 24 um channels between the pattern towers.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.160 -pitch 10.8 -offset 4.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.0
+
+# M8 and M9 carry power alone, so their straps take 62% of each layer. At 1.6 um every 10.8 um, the mesh
+# between the bumps gave half of the worst drop. The gap between nets is the deck's 1.0 um for wide metal.
+add_pdn_stripe -grid core -layer M8 -width 1.68 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.68 -pitch 5.4 -offset 2.0
+
+# The rows of the table row end at the macro halos, and a rail that ended up to 6 um from the last strap
+# of its net gave 11 mV of the worst drop in the band. One M7 strap of each net runs just outside each
+# halo edge there.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core_west [expr {[[$block getCoreArea] xMin] / double($micron)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^u_(profile|context)\.} [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set west [expr {[$box xMin] / double($micron) - $macro_halo}]
+    set east [expr {[$box xMax] / double($micron) + $macro_halo}]
+    foreach {net center} [list VDD [expr {$west - 0.3}] VSS [expr {$west - 0.9}] VDD [expr {$east + 0.3}] VSS [expr {$east + 0.9}]] {
+        add_pdn_stripe -grid core -layer M7 -width 0.160 -pitch 100.0 -number_of_straps 1 -nets $net \
+            -offset [expr {$center - 0.08 - $core_west}] -snap_to_grid
+    }
+}
 
 # The deck wants 45 nm between V6 cuts and more between V8 cuts than pdngen leaves by default.
 add_pdn_connect -grid core -layers {M1 M2}
