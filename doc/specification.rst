@@ -673,42 +673,52 @@ B0 gets its own tree from the same settings. It has not been built yet.
 Power grid
 ==========
 
-Signals and clocks route on M1 to M7, and power uses M1, M2, M8 and M9.
+Signals and clocks route on M1 to M7, and power uses M1, M2, M8 and M9. The grid is built by ``flow/pdn.tcl``.
 
 - The M1 and M2 rails follow the standard-cell rows.
-- M8 (east-west) and M9 (north-south) straps run in VDD and VSS pairs every 12.5 um, a quarter of the bump pitch.
-- Via stacks join each M2 rail to the M9 straps of its net, one stack where each strap crosses the rail, and join
-  each macro's M4 power pins the same way. M8 and M9 meet at every crossing.
-- Power takes at most 5% of the tracks of any layer from M3 to M7. The via columns under the straps cost about 1%
-  of M3, M5 and M7.
+- M7 straps of 0.16 um run north-south in VDD and VSS pairs every 10.8 um, with a via stack to each rail of
+  their net. In the table row the rows end at the macro halos, so one more strap of each net runs just
+  outside every halo edge there, and no rail ends more than about 1 um from a strap of its net.
+- M8 (east-west) and M9 (north-south) carry power alone. Their straps are 1.68 um wide in pairs every 5.4 um,
+  so they cover 62% of each layer and leave the deck's 1.0 um between wide straps of the two nets. M8 meets
+  M9 and every M7 strap at each crossing.
+- Each macro has its own grid: 0.12 um M5 straps across its M4 supply bars, every 8 um on the single-port
+  macros and three a net 1.2 um apart on the register files, with a stack of at most six rows of cuts to every
+  M8 strap that crosses it.
+- Power takes at most 5% of the tracks of any layer from M3 to M7, and the floorplan check measures it.
 
-Static drop is judged with the core's supply bumps as sources (16 um pads 50 um apart on each rail) at the
-sustained workload's power plus 2.0 mW for each single-port macro and 1.2 mW for each two-port one, that is 14 x
-2.0 + 4 x 1.2 = 32.8 mW for the 18 macros. The block is one level, so the whole 2% (12.6 mV at 0.63 V) is its own.
+Static drop is judged with the core's supply bumps as sources (16 um pads 50 um apart on each rail, VDD and
+VSS bumps alternating every 25 um along x) at the sustained workload's power plus 2.0 mW for each single-port
+macro and 1.2 mW for each two-port one, that is 14 x 2.0 + 4 x 1.2 = 32.8 mW for the 18 macros. The block is
+one level, so the whole 2% is its own. Sign-off feeds each bump at three points on every M9 strap under it.
+
+Where the drop went at the worst pin of each region, before and after the last grid change (run s04), is shown
+below. The parts come from ``scripts/ir_paths.py``, which follows the least sum of current times resistance from a
+bump to the pin through the grid that sign-off solved; the sum equals sign-off's drop at that pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 22 39 39
 
-   * - part of the path
-     - aim
-     - basis
-   * - M1 and M2 rails between via stacks
-     - 1 to 2 mV
-     - about 28 ohm/um for the two rails in parallel, 2 uA per um of rail at twice the average logic density,
-       stacks 12.5 um apart
-   * - via stacks M2 to M9
-     - 3 mV
-     - about 17 ohm per via, two cuts per level
-   * - M8 and M9 straps to the bumps
-     - 3 mV
-     - straps wide enough for this at the bump pitch
-   * - margin
-     - 4.6 mV
-     -
+   * - worst pin
+     - s03 grid, drop and its largest parts (mV)
+     - current grid (s04), drop and its largest parts (mV)
+   * - VDD, context macros
+     - 23.9: M9 and M8 straps 11.6, macro M4 bars and M5 straps 6.5, stacks from M5 to M8 5.1
+     - 11.0: macro M4 bars and M5 straps 5.5, M9 and M8 straps 2.7, stacks 2.3
+   * - VDD, table-row cells
+     - 21.3: M1 and M2 rails 11.2, M9 and M8 straps 6.4, stacks from M2 to M7 3.6
+     - 6.0: M9 and M8 straps 2.2, rails 2.2, stacks 1.3
+   * - VSS, stream-state macros
+     - 27.4: M9 and M8 straps 14.9, macro M4 bars and M5 straps 5.0, stacks 4.2
+     - 12.3: M9 and M8 straps 6.0, stacks 2.5, M7 straps 1.1, macro bars and straps 1.9
+   * - VSS, table-row cells
+     - 19.2: M9 and M8 straps 7.8, rails 6.9, stacks 3.1
+     - 6.7: M9 and M8 straps 2.1, rails 3.0, M7 straps 0.9
 
-The figures rest on the platform's layer resistances and a logic power that the sustained workload will measure,
-so they are estimates until the IR analysis at sign-off.
+The whole-die worst is 11.0 mV on VDD (1.57%) and 12.3 mV on VSS (1.75%), against 14 mV (2% of the 0.7 V at
+which sign-off takes the drop). The stream-state pair sits 35 um from the nearest VSS bump column, which is why
+its M9 and M8 share stays the largest.
 
 Timing budget
 =============

@@ -111,7 +111,16 @@ the clock tree.
      - +1.7 (flow)
      - 0
      - 0 (deck)
-     - not recorded
+     - 8,629
+   * - `s04`_
+     - d34aff9
+     - grid, ir, drc
+     - +0.4 (flow)
+     - 0
+     - +9.6 (flow)
+     - 0
+     - 0 (deck)
+     - 8,564
 
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
@@ -122,3 +131,4 @@ the clock tree.
 .. _r01: r01_first_route.rst
 .. _s02: s02_first_signoff.rst
 .. _s03: s03_power_grid.rst
+.. _s04: s04_power_mesh.rst
