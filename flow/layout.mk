@@ -95,14 +95,6 @@ OTHER_LAYOUT_DIR = $(if $(filter b0,$(VARIANT)),$(BUILD),$(BUILD)_b0)
 $(OTHER_LAYOUT_DIR)/place/place.def $(OTHER_LAYOUT_DIR)/final/final.def: FORCE
 	$(MAKE) --no-print-directory VARIANT=$(OTHER_VARIANT) $@
 
-# PICTURE
-layout-picture: doc/layout_$(VARIANT).png
-
-doc/layout_$(VARIANT).png: $(PLACE_DIR)/place.def scripts/layout_picture.tcl
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(PLACE_DIR)/place.def \
-	PICTURE_PNG=$@ PICTURE_WIDTH=480 $(PICTURE_RUN) scripts/layout_picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
-	    || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
-
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage starts from the database of the one before and times setup at SS and hold at FF, in both
 # modes.
@@ -169,3 +161,12 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/gds_inputs.sha256
 	python3 -B flow/gds.py --def $(FINAL_DIR)/final.def --lef $(LAYOUT_LEFS) --gds $(CELL_GDS) --tech $(GDS_TECH) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	grep '^gds:' $(FINAL_DIR)/gds.log
+
+# PICTURE
+# The routed layout, drawn by OpenROAD's own renderer without a display.
+layout-picture: doc/layout_$(VARIANT).png
+
+doc/layout_$(VARIANT).png: $(FINAL_DIR)/final.def scripts/layout_picture.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(FINAL_DIR)/final.def \
+	PICTURE_PNG=$@ PICTURE_WIDTH=480 $(PICTURE_RUN) scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
