@@ -117,19 +117,24 @@ lint:
 # BENCH
 # The bench is built once with Verilator's options and each run of design.json starts from the
 # project's root, as sign-off runs it. A run passes when its last line before the simulator's own
-# closing lines is BENCH PASS and no error was printed.
-BENCH_DIR = $(BUILD)/bench
+# closing lines is BENCH PASS and no error was printed. BENCH_PATCH names a change to a copy of the
+# RTL, such as a case in tests/cases, for a bench that must fail. That bench is built and run in a
+# folder of its own.
+BENCH_PATCH ?=
+BENCH_DIR = $(BUILD)/bench$(if $(BENCH_PATCH),_$(basename $(notdir $(BENCH_PATCH))))
+BENCH_RTL = $(if $(BENCH_PATCH),$(addprefix $(BENCH_DIR)/,$(RTL_FILES)),$(RTL_FILES))
 BENCH_BINARY = $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_PERIOD_NS = $(call design,['clocks'][0]['period_ns'])
 
-$(BENCH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(RTL_HEADERS) $(BENCH_FILES) $(MODELS) FORCE
+$(BENCH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(RTL_HEADERS) $(BENCH_FILES) $(MODELS) $(BENCH_PATCH) FORCE
 	$(call write-stamp,$(TOOL_VERSIONS) $(SIM_VERILATE) $(BENCH_TIMESCALE))
 
 $(BENCH_BINARY): $(BENCH_DIR)/inputs.sha256
-	@rm -rf $(BENCH_DIR)/obj
+	@rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/rtl
+	$(if $(BENCH_PATCH),@cp --parents $(RTL_FILES) $(BENCH_DIR) && patch -s -p1 -d $(BENCH_DIR) < $(BENCH_PATCH))
 	@echo "bench build, log in $(BENCH_DIR)/build.log"
 	@$(SIM_VERILATE) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(addprefix --timescale ,$(BENCH_TIMESCALE)) \
-	    $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) $(filter-out $(BENCH_FILES),$(MODELS)) $(RTL_FILES) $(BENCH_FILES) \
+	    $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) $(filter-out $(BENCH_FILES),$(MODELS)) $(BENCH_RTL) $(BENCH_FILES) \
 	    > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH_BINARY)

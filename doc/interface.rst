@@ -783,10 +783,12 @@ After a scan shift, both resets are applied and the tables are loaded again befo
 
 - The AXI slave and the staging word are cleared at every edge at which ``axi_rst_n`` is sampled 0. A handshake
   at such an edge is ignored, and in the cycle after each such edge every AXI ready and valid output is 0.
-- The core's half of the handshake follows one ``axi_clk`` edge later. A transfer in flight gets no response. A
+- The core's half of the handshake follows at the next ``clk`` edge. A transfer in flight gets no response. A
   POLY write or a commit that the core carried out at or before the first edge at which ``axi_rst_n`` was
-  sampled 0 has taken effect once, and otherwise it never takes effect. A table access waiting in the core is
-  abandoned and is not counted as a time-out.
+  sampled 0 has taken effect once, with the staging word from before that edge, and otherwise it never takes
+  effect. A waiting commit is carried out at the first ``clk`` edge from ``A+4`` at which its macro is free, so it
+  takes effect only when that edge is at or before the first edge at which ``axi_rst_n`` is sampled 0. A table
+  access waiting in the core is abandoned and is not counted as a time-out.
 - Operations, POLY registers, tables, contexts, stream states and the time-out counter are otherwise undisturbed.
 - A transfer presented in the first ``axi_clk`` cycle after the last edge at which ``axi_rst_n`` is sampled 0 is
   accepted at the second ``axi_clk`` edge after that one and completes normally.
@@ -817,6 +819,10 @@ Reset cases that the testbench covers
    * - ``axi_rst_n`` alone after an odd number of completed transfers, during operations
      - No register or table changes, no response without a request, operations undisturbed, and a transfer in the
        first cycle after the reset completes.
+   * - a profile or pattern commit waiting behind operations, whose macro is first free from 6 ``clk`` edges before
+       to 4 after the first edge ``e`` at which ``axi_rst_n`` is sampled 0, with one- and two-cycle resets
+     - The commit is carried out only when the free edge is at or before ``e``. A read in the first cycle after the
+       reset completes, and the time-out count is unchanged.
    * - staged pieces, then a commit ending with SLVERR, then ``rst_n``, then the commit write alone
      - The commit succeeds with the pieces staged before the SLVERR.
    * - staged pieces, then ``axi_rst_n``, then the commit write alone
