@@ -491,25 +491,25 @@ Pins
      - ``rf_src_a``, ``rf_src_b``, ``rf_result``, ``rf_result_valid``
      - 769
      - lane 0 at the west end, each lane's column holding ``a``, ``b`` and result bit by bit, on M5 and M7, about
-       0.34 um apart, ``rf_result_valid`` after lane 15, all at x within the common span
+       0.34 um apart, ``rf_result_valid`` between lanes 7 and 8, all at x within the common span
    * - west
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``disp_*``
      - 43
-     - clocks and resets at mid-height, ``disp_valid`` at the north end and the other dispatch pins below it, on
-       M4 and M6
+     - resets and clocks about mid-height, then ``disp_valid`` and the other dispatch pins upward in port order,
+       on M4 and M6
    * - east
      - ``ls_byp_data``, ``ls_byp_valid``
      - 257
      - bit 0 at the south end up to bit 255, then ``ls_byp_valid``, spread over the height on M4 and M6, about
-       0.74 um apart
+       0.72 um apart
    * - south
      - ``s_axi_*``, ``scan_en``, ``scan_in``, ``scan_out``
      - 137
      - AXI pins under the AXI block, scan pins spread along the edge, all at x within the common span, on M5 and
        M7
 
-``disp_valid`` enables the P0 capture of all 16 lanes, so it enters at the north end of the west edge, about
-260 um from lane 15's gate instead of 345 um from mid-height.
+``disp_valid`` enables the P0 capture of all 16 lanes. It enters just above the clocks, the lowest of the
+dispatch pins, and its path to lane 15's gate is timed like any west input.
 
 Macro placement
 ---------------

@@ -1,0 +1,696 @@
+===========================
+Arras-GFU integration notes
+===========================
+
+Arras-GFU is one flat ASAP7 block, ``arras_gfu``, built from one netlist in two outlines. A0 keeps the slot's
+present outline, and B0 cedes an east strip to the growing load-store slot. Both outlines have the same ports, pin
+order, constraints and targets, and the chip places either one as a hard block with pins on all four edges.
+
+Neither outline is signed off yet, and the open items stand in ``signoff/pending``. Each figure below names the
+run in ``runs/``, the make target or the view that gave it. Figures that rest on the typical-only SRAM models are
+marked as estimates, and what has not been measured is said to be so.
+
+Outlines
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - A0
+     - B0
+   * - die (um)
+     - 308.016 x 192.510
+     - 269.676 x 192.510
+   * - die area (um2)
+     - 59,296
+     - 51,915
+   * - core (um), 1.08 um inside the die
+     - x 1.080 to 306.936, y 1.080 to 191.430
+     - x 1.080 to 268.596, y 1.080 to 191.430
+   * - width to height
+     - 1.60
+     - 1.40
+   * - starting utilization
+     - 42.0% (s02)
+     - 48.07% (p05)
+
+B0 is A0 less its east strip of 38.340 um. The rest is the same or is rebuilt:
+
+- The height, the rows and the core margin are the same.
+- All 18 macros keep their places, because the lane band, the table row and the south band lie inside the span
+  common to both outlines (x up to 263.676 um, the B0 width less 6 um).
+- North, west and south pins keep their position and layer. East pins keep their order, layer and height, and
+  stand on the B0 edge.
+- In A0 the bypass registers for ``ls_byp_data`` are held in a region in the east strip. In B0 they are placed
+  without a region.
+- Placement, scan stitching, the clock tree and routing are done for each outline, so the two layouts differ in
+  their scan chains and their timing. B0's sign-off holds its ports, logic and pin order to A0's routed layout.
+
+Pins
+====
+
+Every pin sits on the die edge, centred on a track of its layer (M4 and M5 every 0.048 um, M6 and M7 every
+0.064 um). ``flow/pins.py`` places them by these rules:
+
+- North and south pins lie inside the common span, x from 2.000 to 263.676 um, and alternate between M5 and M7.
+  West and east pins use M4 and M6. The clocks are on M6, the resets on M4, and the dispatch and bypass pins
+  alternate between the two.
+- North pins run from lane 0 at the west end to lane 15, 48 pins a lane. Within a lane they take
+  ``rf_src_a[i]``, ``rf_src_b[i]`` and ``rf_result[i]`` for each bit ``i`` from the lane's lowest.
+  ``rf_result_valid`` stands between lanes 7 and 8. The pins are spread evenly at 0.340 um, and snapping to the
+  tracks leaves 0.292 to 0.388 um between neighbours.
+- West pins, from the south, are ``axi_rst_n``, ``rst_n``, ``axi_clk`` and ``clk`` about the die's mid-height
+  (96.255 um), then the 39 dispatch pins upward in port order from ``disp_valid``, about 0.5 um apart.
+- East pins run from ``ls_byp_data[0]`` at the south end to ``ls_byp_data[255]``, then ``ls_byp_valid``, spread
+  over the height 4 um clear of the corners, 0.718 um apart on average (0.668 to 0.772 um on the tracks).
+- South pins take slots 0.336 um apart. Each chain's ``scan_in`` and ``scan_out`` stand side by side in one of
+  the south band's four openings between macros, two chains to an opening. ``scan_en`` sits in tower A's
+  channel, and the 120 AXI pins take the free slots at the east end of the span, under the AXI block, in port
+  order.
+
+The pin order files ``views/a0/arras_gfu_pins.txt`` and ``views/b0/arras_gfu_pins.txt`` list every pin with its
+edge, index along the edge, layer and position. Indices run west to east on the north and south edges and south
+to north on the west and east edges. By edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 15 21 21 14 13
+
+   * - edge
+     - pins
+     - layers
+     - first pin (um)
+     - last pin (um)
+     - A0 edge (um)
+     - B0 edge (um)
+   * - north
+     - 769
+     - M5 385, M7 384
+     - ``rf_src_a[0]``, x 2.172
+     - ``rf_result[255]``, x 263.484
+     - y 192.510
+     - y 192.510
+   * - west
+     - 43
+     - M4 22, M6 21
+     - ``axi_rst_n``, y 92.268
+     - ``disp_pattern_idx[5]``, y 118.524
+     - x 0
+     - x 0
+   * - east
+     - 257
+     - M4 129, M6 128
+     - ``ls_byp_data[0]``, y 4.380
+     - ``ls_byp_valid``, y 188.172
+     - x 308.016
+     - x 269.676
+   * - south
+     - 137
+     - M5 69, M7 68
+     - ``scan_in[0]``, x 21.328
+     - ``s_axi_rready``, x 263.248
+     - y 0
+     - y 0
+
+The clocks and resets on the west edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - pin
+     - layer
+     - y (um)
+   * - ``axi_rst_n``
+     - M4
+     - 92.268
+   * - ``rst_n``
+     - M4
+     - 93.276
+   * - ``axi_clk``
+     - M6
+     - 95.248
+   * - ``clk``
+     - M6
+     - 97.232
+   * - ``disp_valid``
+     - M4
+     - 99.516
+
+``rf_result_valid`` is at x 132.828 um on M5. The AXI pins run from ``s_axi_awaddr[0]`` at x 221.916 um to
+``s_axi_rready`` at 263.248 um, around the scan pins of chains 6 and 7.
+
+B0 against A0
+-------------
+
+``make pin-compare`` compares the pins of B0's routed layout with A0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 12 50
+
+   * - edge
+     - pins
+     - kept
+     - moved
+     - held to A0
+   * - north
+     - 769
+     - 769
+     - 0
+     - position and layer
+   * - west
+     - 43
+     - 43
+     - 0
+     - position and layer
+   * - south
+     - 137
+     - 137
+     - 0
+     - position and layer
+   * - east
+     - 257
+     - 257
+     - 0
+     - order and layer, at the B0 edge
+
+The east edge moved by -38.340 um, and all 257 east pins kept their height as well. The comparison passes with
+1,206 of 1,206 pins kept.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 22 36
+
+   * - clock
+     - pin
+     - period
+     - relation
+   * - ``clk``
+     - west, M6, y 97.232 um
+     - 943.4 ps (1.06 GHz)
+     - core clock
+   * - ``axi_clk``
+     - west, M6, y 95.248 um
+     - 1886.8 ps (530 MHz)
+     - from the same source, rising with every other rising edge of ``clk``
+   * - both, in shift
+     - as above
+     - 10 ns (100 MHz)
+     - from one source, edge-aligned
+
+Nothing in the block is asynchronous. Paths between the two clocks are timed as single-cycle paths at the core
+period, and the block has no crossing logic or synchronizers. The chip must provide:
+
+- ``clk`` and ``axi_clk`` from one source, edge-aligned at the two pins. The block balances ``axi_clk`` to
+  ``clk`` inside, so an offset between the pins appears in full on every path between the domains.
+- A driver of at least the strength of ``BUFx8_ASAP7_75t_L`` on each clock pin, which the constraints assume.
+- The AXI master on ``axi_clk`` or its phase, since the AXI ports are timed against ``axi_clk`` at the boundary.
+- A chip clock tree balanced to the block's insertion below. Every port budget counts from the mean clock
+  arrival at the block's registers, so a neighbour whose registers are clocked earlier or later than that
+  arrival loses the difference from the budget.
+- In shift, both clocks at 100 MHz from one source, edge-aligned.
+
+Insertion
+---------
+
+The block's own tree starts at each clock pin. ``make clock-check`` measured the routed A0 layout at each corner
+in its own session, on extracted parasitics with the 5% derates, at every flop and macro clock pin (commit
+c4dbfb6, the specification's Insertion and skew section):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 18 18 18
+
+   * - corner
+     - clock
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+     - skew (ps)
+   * - SS
+     - ``clk``
+     - 243.9
+     - 275.3
+     - 292.1
+     - 48.2
+   * - SS
+     - ``axi_clk``
+     - 270.5
+     - 276.1
+     - 282.0
+     - 11.5
+   * - TT
+     - ``clk``
+     - 185.4
+     - 205.9
+     - 219.0
+     - 33.6
+   * - TT
+     - ``axi_clk``
+     - 205.1
+     - 208.3
+     - 214.0
+     - 8.9
+   * - FF
+     - ``clk``
+     - 152.7
+     - 167.1
+     - 178.3
+     - 25.6
+   * - FF
+     - ``axi_clk``
+     - 167.0
+     - 169.8
+     - 175.0
+     - 8.0
+
+- The caps are 350 ps of insertion and 80 ps of skew. At SS the macro clock pins arrive first (243.9 to
+  266.6 ps) and set the minimum of ``clk``.
+- Two ``BUFx4`` delay cells at the root of ``axi_clk`` put its mean arrival 0.8 ps after that of ``clk`` at SS,
+  2.4 ps at TT and 2.7 ps at FF.
+- Registers on port paths lie within 17.1 ps of the mean arrival, against 47 ps allowed (run s02, sign-off's
+  ``clocks`` check).
+- The timing models carry the insertion of both clocks at each corner as clock-tree path arcs.
+- B0's insertion and skew are not yet measured.
+
+Resets
+======
+
+Both resets enter at the west edge, and both are synchronous and active low. ``rst_n`` is sampled by ``clk`` and
+``axi_rst_n`` by ``axi_clk``, and the block has no reset synchronizer, so each must come from logic on its own
+clock and meet the west input budget. At power-up both are applied together for at least one ``axi_clk`` cycle.
+A port accepts nothing while the logic behind it is in reset. Each reset alone does this (the interface
+document's Resets section):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - state
+     - ``rst_n`` alone
+     - ``axi_rst_n`` alone
+   * - operations in flight
+     - abandoned, no result appears
+     - carry on
+   * - dispatch
+     - ignored while ``rst_n`` is 0, accepted in the first cycle after
+     - accepted
+   * - POLY registers and time-out counter
+     - cleared to 0
+     - kept
+   * - contexts and stream states
+     - undefined until each is started or seeded
+     - kept
+   * - profile and pattern tables
+     - kept, apart from a commit in flight
+     - kept
+   * - staging word
+     - kept
+     - cleared to 0
+   * - AXI transfers in flight
+     - end with SLVERR, never take effect twice
+     - get no response
+   * - ``rf_result``, ``ls_byp_data``
+     - hold, with both valids at 0
+     - hold
+
+- The core reset is stretched by one ``clk`` cycle before the AXI side sees it, so even a one-cycle ``rst_n``
+  pulse reaches an ``axi_clk`` edge.
+- ``axi_rst_n`` drops every AXI transfer in flight without a response, so the chip resets the AXI master and its
+  interconnect together with it.
+- After a scan shift, both resets are applied and the tables are loaded again before functional use.
+
+Port budgets
+============
+
+Each budget is the time left to the chip outside the block, counted from the mean clock arrival at the block's
+registers. The hand-off constraints give each one against the clock pin of the register nearest that mean
+arrival. What the block keeps, after 28 ps of setup uncertainty and the 5% derate, is derived in the
+specification's Timing budget section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 28 11 11 11 16 14
+
+   * - edge
+     - ports
+     - clock
+     - outside (ps)
+     - inside (ps)
+     - driver assumed
+     - load assumed
+   * - north
+     - ``rf_src_a``, ``rf_src_b``
+     - ``clk``
+     - 425
+     - 467
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - north
+     - ``rf_result``, ``rf_result_valid``
+     - ``clk``
+     - 380
+     - 510
+     -
+     - 4 fF
+   * - west
+     - ``disp_*``, ``rst_n``
+     - ``clk``
+     - 470
+     - 424
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - west
+     - ``axi_rst_n``
+     - ``axi_clk``
+     - 470
+     - 1,323
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - west
+     - ``clk``, ``axi_clk``
+     -
+     -
+     -
+     - ``BUFx8_ASAP7_75t_L``
+     -
+   * - east
+     - ``ls_byp_data``, ``ls_byp_valid``
+     - ``clk``
+     - 520
+     - 377
+     -
+     - 6 fF
+   * - south
+     - ``s_axi_*`` inputs
+     - ``axi_clk``
+     - 750
+     - 1,056
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - south
+     - ``s_axi_*`` outputs
+     - ``axi_clk``
+     - 750
+     - 1,056
+     -
+     - 4 fF
+   * - south
+     - ``scan_en``, ``scan_in``
+     - ``clk``
+     - 750
+     -
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - south
+     - ``scan_out``
+     - ``clk``
+     - 750
+     -
+     -
+     - 4 fF
+
+- Every hold budget is 0 ps, so each input must hold its value until the mean clock arrival, and each output
+  changes no earlier than that arrival.
+- In shift every port has 750 ps each way at the 10 ns period, on ``clk`` or on ``axi_clk`` for the AXI ports and
+  ``axi_rst_n``.
+- The whole A0 sign-off met every budget in both modes at SS, TT and FF, with a worst setup slack of +1.8 ps and
+  a worst hold slack of +5.0 ps over the whole block (run s02). The slack at the ports of each edge was not
+  recorded.
+- B0 misses hold by 4.7 ps at FF from ``scan_in[4]`` to ``scan_in[7]``, whose first flops in the AXI and register
+  blocks are clocked 33 to 36 ps after the mean arrival. It stands in ``signoff/pending``.
+
+Supply
+======
+
+The block has one supply pair, VDD and VSS. Its grid is built by ``flow/pdn.tcl``:
+
+- M1 and M2 rails follow the standard-cell rows.
+- M7 straps of 0.16 um run north-south in VDD and VSS pairs every 10.8 um, with one more strap of each net along
+  every macro halo edge in the table row.
+- M8 (east-west) and M9 (north-south) carry power alone. Their straps are 1.68 um wide, in VDD and VSS pairs
+  every 5.4 um, with 1.02 um between the nets. M8 meets M9 and every M7 strap at each crossing.
+- The supply pins are the M9 straps, which run the full core height (y 1.071 to 191.439 um). A0 has 56 VDD and
+  57 VSS straps (``views/a0/arras_gfu.lef``).
+
+Static drop is judged with the core's supply bumps as sources, each a 16 um pad fed at three points on every M9
+strap of its net under it. The bumps are assumed at these positions, from the die's lower left corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 20 18 18
+
+   * - rail
+     - columns, x (um)
+     - rows, y (um)
+     - A0 bumps
+     - B0 bumps
+   * - VDD
+     - 25 + 50k (25 to 275)
+     - 25 + 50k (25 to 175)
+     - 6 x 4 = 24
+     - 5 x 4 = 20
+   * - VSS
+     - 50 + 50k (50 to 300)
+     - 25 + 50k (25 to 175)
+     - 6 x 4 = 24
+     - 5 x 4 = 20
+
+The bumps of each rail are 50 um apart, so VDD and VSS columns alternate every 25 um along x. The power taken is
+the sustained workload's, with 2.0 mW for each single-port macro and 1.2 mW for each two-port one, that is
+14 x 2.0 + 4 x 1.2 = 32.8 mW for the 18 macros. The workload's power is 139.6 mW at TT, 99.4 mW of it in the
+macros (run s02, an estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - rail
+     - A0 drop
+     - worst pin
+     - margin to 2% (14 mV at 0.7 V)
+   * - VDD
+     - 1.57% (11.0 mV)
+     - context macro 0
+     - 3.0 mV
+   * - VSS
+     - 1.75% (12.3 mV)
+     - stream-state macro 0
+     - 1.7 mV
+
+These come from run s04, on the current grid. B0's drop is not yet measured. The block's figure takes the bumps
+as ideal sources right above it and spends the whole 2% as its own. At the top the drop limit is shared between
+the levels, because the chip's drop from its bumps to the block's M9 straps adds to the block's own. If the chip
+holds the sum to 2%, its part may be at most the block's margin above. The share given to the block is set at
+the top, and a share below the block's measured drop means the block's grid must be reworked. Bumps placed other
+than as assumed call for the drop to be run again.
+
+Layers and keep-outs
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - layer
+     - use in the block
+     - pins
+   * - M1, M2
+     - cell rails, and signals from M2
+     -
+   * - M3
+     - signals
+     -
+   * - M4
+     - signals, macro pins and macro supply bars
+     - west and east
+   * - M5
+     - signals, macro supply straps
+     - north and south
+   * - M6
+     - signals, clock trunk nets
+     - west and east, both clocks
+   * - M7
+     - signals, clock trunk nets, 0.16 um supply straps
+     - north and south
+   * - M8
+     - power only
+     -
+   * - M9
+     - power only
+     - VDD, VSS
+
+Signals and clocks route on M1 to M7 (the router from M2 to M7), and M8 and M9 carry power alone. Supply shapes
+may take at most 5% of the tracks of any layer from M3 to M7. Run s04 measured 1.97% on M3, 0.71% on M4, 4.87%
+on M5, 0.94% on M6 and 4.27% on M7.
+
+The abstract marks M1 to M9 and the four threshold-voltage implant layers as obstructed over the whole die.
+Nothing of the chip routes or is placed over the block on any layer, and each signal pin is reached from outside
+the die edge on its own layer. The block's rows start 1.08 um inside the die edge.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of one outline from its routed layout (``VARIANT=b0`` for B0), and ``make
+handoff-all`` writes both. They go to ``build/arras_gfu/handoff/`` for A0 and ``build/arras_gfu_b0/handoff/``
+for B0. ``make handoff-views`` copies the committed ones into ``views/a0/`` or ``views/b0/``, and the whole
+sign-off holds each committed copy equal to a fresh build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 28
+
+   * - view
+     - file
+     - kept in
+     - contents
+   * - abstract
+     - ``arras_gfu.lef``
+     - ``views/``
+     - outline, pins, M9 supply pins, obstructions
+   * - timing models
+     - ``arras_gfu_SS.lib``, ``arras_gfu_TT.lib``, ``arras_gfu_FF.lib``
+     - ``views/``
+     - functional mode, one a corner
+   * - pin order
+     - ``arras_gfu_pins.txt``
+     - ``views/``
+     - edge, index, layer and position of every pin
+   * - GDS
+     - ``arras_gfu.gds``
+     - build only
+     - the merged layout
+   * - layout
+     - ``arras_gfu.odb``, ``arras_gfu.def``
+     - build only
+     - the routed database
+   * - netlists
+     - ``arras_gfu.v``, ``arras_gfu_physical.v``
+     - build only
+     - without taps and fillers, and with every cell and supply connection for LVS
+   * - parasitics
+     - ``arras_gfu.spef``
+     - build only
+     - one extraction, which serves every corner
+   * - constraints
+     - ``arras_gfu_func.sdc``, ``arras_gfu_shift.sdc``
+     - build only
+     - each mode with every value resolved
+
+- The pin order is checked against the routed layout before it is copied (``make pin-order-check`` runs the same
+  check alone).
+- Each timing model is written in a session of its own with only that corner's libraries loaded. With several
+  corners loaded, every model would take the slow corner's clock-to-output and hide hold misses at the top.
+- The models are written from the functional constraints without their input drivers, so that the clock port's
+  driver is not counted into every arc. The chip applies its own drivers. Whether the models already include
+  the block's uncertainty and derates has not been checked.
+- The constraint files are written with all three corners loaded, so that each budget refers to the register
+  nearest the mean clock arrival at every corner, as sign-off picks it.
+
+Estimates
+---------
+
+The SRAM Liberty models are typical-only (0.7 V, 25 C). They serve at every corner, and the constraints derate
+their cell delays by 10% early and late. These figures are therefore estimates:
+
+- Every slack on a path that starts or ends at a macro, and so the block's worst setup and hold slack above.
+- The arcs of the timing models that involve a macro, and the macro clock pins' share of the insertion.
+- The workload power's macro share, and the drop, which also takes the macro powers assumed above.
+
+Scan
+====
+
+Every flop is a scan flop in one of 8 chains. ``flow/scan_insert.tcl`` turns each flop into an ``SDFH`` of the
+same drive, and ``flow/scan_stitch.tcl`` stitches the chains by location after global placement, so each
+outline has its own chains. The chip needs each outline's chain report (``build/arras_gfu/place/scan_chains.txt``
+and ``build/arras_gfu_b0/place/scan_chains.txt``), since the A0 and B0 chains hold their flops in a different
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 24 14 28
+
+   * - chain
+     - ``scan_in``, x (um)
+     - ``scan_out``, x (um)
+     - flops
+     - lockup latches
+   * - 0
+     - 21.328, M7
+     - 21.660, M5
+     - 841
+     - 0
+   * - 1
+     - 24.656, M7
+     - 25.020, M5
+     - 841
+     - 0
+   * - 2
+     - 90.876, M5
+     - 91.216, M7
+     - 841
+     - 0
+   * - 3
+     - 102.972, M5
+     - 103.312, M7
+     - 841
+     - 0
+   * - 4
+     - 189.660, M5
+     - 189.968, M7
+     - 841
+     - 2
+   * - 5
+     - 201.756, M5
+     - 202.064, M7
+     - 841
+     - 2
+   * - 6
+     - 249.104, M7
+     - 249.468, M5
+     - 841
+     - 2
+   * - 7
+     - 257.532, M5
+     - 257.872, M7
+     - 842
+     - 2
+
+``scan_en`` is at x 96.924 um on M5. The pin positions hold in both outlines. The counts are those of ``make
+place`` on the current RTL for A0, 6,729 flops in all. They have not yet been recorded in ``runs/``, and B0's on
+the current RTL are not yet measured. The lockup latch count follows the placement (7 at s02's A0 layout, 10 at
+s03's).
+
+- ``SDFH`` has only a QN output, so the chain inverts at every flop. The chain report marks each position true
+  or inverted. A chain with an odd count of flops ends in an inverter and an even one in a buffer, so
+  ``scan_out`` repeats ``scan_in`` exactly as many shifts later as the chain has flops.
+- A lockup latch (``DLLx1``) sits wherever a chain passes from one clock to the other. It is transparent while
+  the launching clock is low, so it adds no shift.
+- Clock gates pass their clock while ``scan_en`` is 1, through their test enable.
+- The macros are not scanned, and their contents are undefined after a shift.
+
+To shift, both clocks run at 100 MHz from one source, edge-aligned, with ``scan_en`` held at 1. ``scan_in``
+changes after the rising edge and ``scan_out`` is sampled before the next, within the 750 ps budgets of the
+shift constraints (``constraints/shift.sdc``). No functional input or reset is needed during the shift.
+``scan_en`` is a constant in each mode's constraints (0 in ``func``, 1 in ``shift``), so its change between modes
+is not timed.
+
+``make scan-sim`` shifts loads of address bits through every chain of the placed netlist, or of the routed one in
+the whole sign-off, with every functional input unknown, and compares every flop and every ``scan_out`` with
+what it should hold. On the routed A0 netlist of the frozen RTL it made 173,876 comparisons without a mismatch.
+No run on the current RTL is recorded yet.
+
+Not yet measured
+================
+
+- B0's insertion, skew and static drop.
+- The port slack of each edge, which sign-off met in run s02 but did not record by edge.
+- The scan chain lengths of B0 on the current RTL, and a recorded ``make scan-sim`` on the current RTL in either
+  outline.
+- Whether the timing models hold the block's uncertainty and derates.
