@@ -55,9 +55,15 @@ export CLOCK_BALANCE_TOLERANCE = 10
 
 # TIMING REPAIR
 # Margins in ps over the constraints, which already hold 28 ps of setup and 8 ps of hold uncertainty.
+# On one netlist, the hold slack at FF of the ends within 25 ps of failing fell from the placed estimate
+# to the extracted wires by at most 10.5 ps, and by more than 5.5 ps at 1% of them (4.5 ps from the
+# global routes), so the hold margin before routing covers all but a few ends, which the repair on
+# extracted wires takes. Sign-off read hold at FF up to 5.7 ps worse than the flow's extracted wires on
+# one layout and 4.7 ps on the next, mostly on paths through delay cells, which it times faster, and the
+# routed margin covers that.
 export SETUP_MARGIN = 0
-export HOLD_MARGIN = 10
-export ROUTED_HOLD_MARGIN = 5
+export HOLD_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 6
 
 # ROUTING
 # The detailed router keeps four threads on any machine.

@@ -24,6 +24,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 report_cts -out_file $stage/cts.rpt
 
 # PROPAGATED CLOCKS
+estimate_parasitics -placement
 read_constraints $stage
 estimate_parasitics -placement
 
@@ -63,7 +64,13 @@ estimate_parasitics -placement
 report_stage cts_tree $stage
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# INPUT DELAY CELLS
+puts "cts: [delay_inputs $::env(HOLD_MARGIN)] input buffers become delay cells"
+
+# Repair pads only the ends under the margin. Left to itself it also pads ends that meet the margin
+# narrowly, which at global route gave 1,700 delay cells to ends with 10 to 25 ps in hand.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_design
 detailed_placement

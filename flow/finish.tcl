@@ -7,7 +7,6 @@ source flow/stage.tcl
 # LIBRARIES AND DESIGN
 read_libraries
 read_db $::env(ROUTE_DB)
-read_constraints $stage
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -33,5 +32,8 @@ set flavour [lindex $::env(VT_FLAVOURS) 0]
 write_verilog -remove_cells [list TAPCELL_ASAP7_75t_$flavour {*}$::env(FILL_CELLS)] $stage/final.v
 
 # REPORTS
+# The constraints are read on the extracted wires, which place each clock's mean arrival.
+extract_parasitics -for_timing
+read_constraints $stage
 extract_parasitics -for_timing
 report_stage final $stage

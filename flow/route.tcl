@@ -7,7 +7,6 @@ source flow/stage.tcl
 # LIBRARIES AND DESIGN
 read_libraries
 read_db $::env(CTS_DB)
-read_constraints $stage
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
@@ -15,13 +14,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # GLOBAL ROUTE
 global_route -verbose -congestion_report_file $stage/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints $stage
+estimate_parasitics -global_routing
 report_stage global_route $stage
 
 # REPAIR ON GLOBAL ROUTES
+# Hold repair pads only the ends under the margin, as after the clock tree.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_design
 detailed_placement
@@ -43,9 +45,17 @@ set_thread_count $::env(THREADS)
 write_db $stage/detailed_route.odb
 
 # REPAIR ON EXTRACTED WIRES
+# The constraints are read again on the extracted wires, which place each clock's mean arrival. The
+# input delay cells are chosen again on them, as the scan inputs' window is narrower than what the
+# wires move it by.
+extract_parasitics -for_timing
+read_constraints $stage
+extract_parasitics -for_timing
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+puts "route: [delay_inputs $::env(ROUTED_HOLD_MARGIN)] input buffers change their delay cell"
+detailed_placement
 repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -route_args [list -output_drc $stage/drc_repaired.rpt]
+    -hold_args -hold_missed_only -route_args [list -output_drc $stage/drc_repaired.rpt]
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 puts "route: [finish_route] router violations remain"
 

@@ -95,28 +95,32 @@ set flop_count [llength $flops]
 puts "scan: $flop_count scan flops in $chain_count chains"
 
 # CHAINS
-# Each chain starts and ends at the free flops nearest to its own pins, since those two paths carry the
-# port budgets in functional mode. The other flops are cut into vertical strips of equal count, taken in
-# the order of the chains' pins from the west. Between its ends a chain climbs the west half of its strip
-# and comes down the east half. Each clock domain of a strip is swept on its own, so a chain changes
-# clock only where its domains meet and at its ends.
+# Each chain starts and ends at the free flops of clk nearest to its own pins, since those two paths
+# carry the port budgets in functional mode. Both modes time the scan ports on clk, and a chain that
+# began at an axi_clk flop missed hold at its input by 60 ps. The other flops are cut into vertical
+# strips of equal count, taken in the order of the chains' pins from the west. Between its ends a chain
+# climbs the west half of its strip and comes down the east half. Each clock domain of a strip is swept
+# on its own, so a chain changes clock only where its domains meet and at its ends.
 proc pin_location {port} {
     set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc nearest {flops location} {
+proc nearest {flops location domain} {
     lassign $location px py
     set best -1
     set best_distance 0
-    set index 0
+    set index -1
     foreach flop $flops {
+        incr index
+        if {[lindex $flop 3] ne $domain} {
+            continue
+        }
         set distance [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}]
         if {$best < 0 || $distance < $best_distance} {
             set best $index
             set best_distance $distance
         }
-        incr index
     }
     return $best
 }
@@ -126,7 +130,7 @@ set free $flops
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set pair {}
     foreach port [list scan_in\[$chain\] scan_out\[$chain\]] {
-        set index [nearest $free [pin_location $port]]
+        set index [nearest $free [pin_location $port] clk]
         lappend pair [lindex $free $index]
         set free [lreplace $free $index $index]
     }

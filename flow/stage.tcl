@@ -12,8 +12,10 @@ proc read_libraries {} {
 }
 
 # With the tree built the constraints switch to propagated clocks and count the port budgets from the
-# register nearest each clock's mean arrival. Scan paths are timed in shift mode alone, so that mode
-# joins the session at the fast corner, for hold.
+# register nearest each clock's mean arrival. That register is chosen as the constraints are read, so
+# they are read once the clock nets have wires: chosen on bare nets, it lay 6 ps off the mean at FF once
+# extracted, and the flow read hold at the north inputs 6 ps better than sign-off. The shift mode joins
+# the session at the fast corner, for hold.
 proc read_constraints {directory} {
     set ::clock_tree_built 1
     sta::redirect_file_begin $directory/sdc_func.log
@@ -23,6 +25,97 @@ proc read_constraints {directory} {
     read_sdc -mode shift $::env(SHIFT_SDC)
     sta::redirect_file_end
     define_scene shift_fast -mode shift -liberty $::env(FF_LIBS)
+}
+
+# INPUT DELAY CELLS
+# An input may change at its clock's mean arrival, and the operand, dispatch, AXI and scan registers
+# sit under their pins, so most of them miss hold at FF by 20 to 40 ps. Each input buffer ahead of such
+# a miss becomes the shortest delay cell that covers it and leaves 100 ps of setup slack, which saves
+# the cells that repair would add behind the buffer. The scan inputs are timed at 750 ps of the core
+# period in functional mode, which leaves them a window of 7 to 25 ps between setup at SS and hold at
+# FF, narrower than the step of one delay cell. Their buffers are sized in pairs for the most slack on
+# the worse side.
+proc delay_inputs {margin} {
+    set block [ord::get_db_block]
+    set delay_cells [lsort -unique [lmap cell [get_lib_cells $::env(HOLD_CELLS)] { get_name $cell }]]
+    set cells [lsort -unique [concat $delay_cells [lmap cell [get_lib_cells {BUFx[234]_ASAP7_75t_*}] { get_name $cell }]]]
+    set count 0
+    foreach port [all_inputs -no_clocks] {
+        set chain {}
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        while 1 {
+            set loads [lmap iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set iterm
+            }]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set inst [[lindex $loads 0] getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                break
+            }
+            lappend chain [list $inst [sta::db_to_sta_inst $inst] [[$inst getMaster] getName]]
+            set net [[$inst findITerm Y] getNet]
+        }
+        if {![llength $chain]} {
+            continue
+        }
+        set output [sta::db_to_sta_pin [[lindex $chain end 0] findITerm Y]]
+        if {[get_property $output slack_min] >= $margin} {
+            continue
+        }
+
+        # shortest delay cell in place of the first buffer
+        lassign [lindex $chain 0] buffer instance original
+        set chosen ""
+        foreach cell $delay_cells {
+            replace_cell $instance [lindex [get_lib_cells $cell] 0]
+            if {[get_property $output slack_min] >= $margin && [get_property $output slack_max] >= 100} {
+                set chosen $cell
+                break
+            }
+        }
+        if {$chosen ne ""} {
+            incr count
+            continue
+        }
+        replace_cell $instance [lindex [get_lib_cells $original] 0]
+
+        # balance of setup and hold, over each pair of cells along the chain
+        set best [expr {min([get_property $output slack_min], [get_property $output slack_max])}]
+        set last [expr {[llength $chain] - 1}]
+        for {set first 0} {$first <= $last} {incr first} {
+            for {set second [expr {min($first + 1, $last)}]} {$second <= $last} {incr second} {
+                set pair [lsort -unique [list $first $second]]
+                set kept [lmap index $pair { [[lindex $chain $index 0] getMaster] getName }]
+                foreach one $cells {
+                    foreach two [expr {[llength $pair] == 2 ? $cells : [list ""]}] {
+                        set choice [lrange [list $one $two] 0 [expr {[llength $pair] - 1}]]
+                        foreach index $pair cell $choice {
+                            replace_cell [lindex $chain $index 1] [lindex [get_lib_cells $cell] 0]
+                        }
+                        set slack [expr {min([get_property $output slack_min], [get_property $output slack_max])}]
+                        if {$slack > $best} {
+                            set best $slack
+                            set kept $choice
+                        }
+                    }
+                }
+                foreach index $pair cell $kept {
+                    replace_cell [lindex $chain $index 1] [lindex [get_lib_cells $cell] 0]
+                }
+            }
+        }
+        foreach link $chain {
+            if {[[[lindex $link 0] getMaster] getName] ne [lindex $link 2]} {
+                incr count
+            }
+        }
+    }
+    return $count
 }
 
 # CLOCK REPORTS

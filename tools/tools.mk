@@ -13,6 +13,7 @@ SYNTH_REFERENCE = $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SS_LIBS)) $(
 
 # PLACE AND ROUTE
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # SIMULATION
 SIM_VERILATE = $(SIM) verilate --binary --timing -Wno-fatal -j $(THREADS)
