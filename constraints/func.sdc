@@ -76,7 +76,10 @@ set_output_delay {*}$axi_outside -max 750 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # South edge, scan
-set_input_delay {*}$core_outside -max 750 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 750 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+# The scan pins take the south edge's budget against axi_clk, as the AXI pins beside them do, and each
+# chain begins and ends at an axi_clk flop. Against clk, the 750 ps left the chains' first flops a
+# window of 7 to 25 ps between setup at SS and hold at FF, on paths that carry no data in this mode.
+set_input_delay {*}$axi_outside -max 750 $scan_inputs
+set_input_delay {*}$axi_outside -min 0 $scan_inputs
+set_output_delay {*}$axi_outside -max 750 $scan_outputs
+set_output_delay {*}$axi_outside -min 0 $scan_outputs

@@ -7,6 +7,7 @@ source flow/stage.tcl
 # LIBRARIES AND DESIGN
 read_libraries
 read_db $::env(PLACE_DB)
+keep_logic
 sta::redirect_file_begin $stage/sdc_ideal.log
 read_sdc -mode func $::env(FUNC_SDC)
 sta::redirect_file_end
@@ -70,7 +71,7 @@ puts "cts: [delay_inputs $::env(HOLD_MARGIN)] input buffers become delay cells"
 
 # Repair pads only the ends under the margin. Left to itself it also pads ends that meet the margin
 # narrowly, which at global route gave 1,700 delay cells to ends with 10 to 25 ps in hand.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_hold $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_design
 detailed_placement

@@ -7,6 +7,7 @@ source flow/stage.tcl
 # LIBRARIES AND DESIGN
 read_libraries
 read_db $::env(ROUTE_DB)
+keep_logic
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -17,7 +18,7 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-set open_count [check_wiring]
+set open_count [wiring_faults]
 drt::check_drc -output_file $stage/drc.rpt -marker_name final_check
 set marker_count [[[ord::get_db_block] findMarkerCategory final_check] getMarkerCount]
 puts "final: $open_count wiring faults, $marker_count router rule violations"

@@ -17,7 +17,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(or $(OPENROAD_GUI),openroad) -no_init 
 
 LAYOUT_ENV = DESIGN=$(DESIGN) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SS_LIBS="$(SS_LIBS)" SYNTH_NETLIST=$(SYNTH_NETLIST) \
-    FUNC_SDC=$(FUNC_SDC) LAYOUT_DIR=$(LAYOUT_DIR) PLACE_DENSITY=$(PLACE_DENSITY)
+    FUNC_SDC=$(FUNC_SDC) LAYOUT_DIR=$(LAYOUT_DIR) PLACE_DENSITY=$(PLACE_DENSITY) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # The placed netlist, scan chains and all, for equivalence against the RTL.
 PLACED_NETLIST = $(PLACE_DIR)/place.v
@@ -56,17 +56,19 @@ $(SCAN_DIR)/scan.odb: $(SCAN_DIR)/inputs.sha256
 	grep '^scan:' $(SCAN_DIR)/scan.log
 
 # PLACEMENT
-# Global placement, the scan chains stitched on it, then detailed placement.
-$(PLACE_DIR)/inputs.sha256: $(SCAN_DIR)/scan.odb flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) FORCE
+# Global placement, the scan chains stitched on it, then detailed placement. B0 stitches A0's chains.
+SCAN_ORDER = $(if $(filter b0,$(VARIANT)),$(BUILD)/place/scan_chains.txt)
+
+$(PLACE_DIR)/inputs.sha256: $(SCAN_DIR)/scan.odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_HOOKS) $(FUNC_SDC) $(SCAN_ORDER) FORCE
 	$(call write-stamp,$(TOOL_VERSIONS) $(PLACE_DENSITY))
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	rm -f $@
-	$(LAYOUT_ENV) SCAN_DB=$(SCAN_DIR)/scan.odb $(PNR_RUN) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	$(LAYOUT_ENV) SCAN_DB=$(SCAN_DIR)/scan.odb SCAN_ORDER=$(SCAN_ORDER) $(PNR_RUN) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	    || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
 	grep -E '^scan:|^worst slack|^tns|^Design area|GRT-0096|^Total ' $(PLACE_DIR)/place.log
 
-$(PLACE_DIR)/place.def $(PLACE_DIR)/place.v: $(PLACE_DIR)/place.odb
+$(PLACE_DIR)/place.def $(PLACE_DIR)/place.v $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/place.odb
 
 # CHECKS
 # B0's placed pins are also compared with A0's. Both parts run, and the target fails if either did.
@@ -92,7 +94,7 @@ pin-compare: $(PIN_COMPARE_A0) $(PIN_COMPARE_B0) scripts/compare_pins.py
 OTHER_VARIANT = $(if $(filter b0,$(VARIANT)),a0,b0)
 OTHER_LAYOUT_DIR = $(if $(filter b0,$(VARIANT)),$(BUILD),$(BUILD)_b0)
 
-$(OTHER_LAYOUT_DIR)/place/place.def $(OTHER_LAYOUT_DIR)/final/final.def: FORCE
+$(OTHER_LAYOUT_DIR)/place/place.def $(OTHER_LAYOUT_DIR)/place/scan_chains.txt $(OTHER_LAYOUT_DIR)/final/final.def: FORCE
 	$(MAKE) --no-print-directory VARIANT=$(OTHER_VARIANT) $@
 
 # CLOCK TREE, ROUTING AND FINISH
@@ -113,7 +115,7 @@ final: $(FINAL_DIR)/final.odb
 gds: $(FINAL_DIR)/final.gds
 
 # CLOCK TREE
-$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb flow/cts.tcl flow/stage.tcl $(SDC_FILES) $(FF_LIBS) FORCE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb flow/cts.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(FF_LIBS) FORCE
 	$(call write-stamp,$(TOOL_VERSIONS) $(LAYOUT_SETTINGS) $(CLOCK_WIRE_LAYER) $(CLOCK_TRUNK_LAYERS) $(CTS_BUFFERS) \
 	    $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_TOLERANCE))
 
@@ -124,7 +126,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	$(STAGE_SUMMARY) $(CTS_DIR)/cts.log
 
 # ROUTING
-$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb flow/route.tcl flow/stage.tcl $(SDC_FILES) FORCE
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb flow/route.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(SDC_FILES) FORCE
 	$(call write-stamp,$(TOOL_VERSIONS) $(LAYOUT_SETTINGS) $(CLOCK_TRUNK_LAYERS) $(ROUTED_HOLD_MARGIN) $(ROUTE_THREADS))
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
@@ -136,7 +138,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 $(ROUTE_DIR)/route.def: $(ROUTE_DIR)/route.odb
 
 # FILL AND FINAL CHECKS
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb flow/finish.tcl flow/stage.tcl $(SDC_FILES) FORCE
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb flow/finish.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(SDC_FILES) FORCE
 	$(call write-stamp,$(TOOL_VERSIONS) $(FILL_CELLS))
 
 $(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha256

@@ -1,6 +1,9 @@
 set layout $::env(LAYOUT_DIR)
 set_thread_count $::env(THREADS)
 
+# The router's own commands sit behind the procedures of the hooks file.
+source $::env(LAYOUT_HOOKS)
+
 # LIBRARIES AND DESIGN
 # Placement times the slow corner alone, with the functional constraints: derates, uncertainty,
 # clock gates and scan flops are all in by now.
@@ -8,6 +11,7 @@ foreach lib $::env(SS_LIBS) {
     read_liberty $lib
 }
 read_db $::env(SCAN_DB)
+keep_logic
 file mkdir $layout/place
 sta::redirect_file_begin $layout/place/sdc_func.log
 read_sdc $::env(FUNC_SDC)

@@ -7,6 +7,7 @@ source flow/stage.tcl
 # LIBRARIES AND DESIGN
 read_libraries
 read_db $::env(CTS_DB)
+keep_logic
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
@@ -23,7 +24,7 @@ report_stage global_route $stage
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_hold $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_design
 detailed_placement
@@ -54,10 +55,9 @@ extract_parasitics -for_timing
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 puts "route: [delay_inputs $::env(ROUTED_HOLD_MARGIN)] input buffers change their delay cell"
 detailed_placement
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-    -hold_args -hold_missed_only -route_args [list -output_drc $stage/drc_repaired.rpt]
+repair_extracted $::env(SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $stage/drc_repaired.rpt
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-puts "route: [finish_route] router violations remain"
+puts "route: [close_routing] router violations remain"
 
 # RESULTS
 # The database and DEF are written ahead of the closing extraction, which drops the router's patches.

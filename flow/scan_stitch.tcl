@@ -95,9 +95,10 @@ set flop_count [llength $flops]
 puts "scan: $flop_count scan flops in $chain_count chains"
 
 # CHAINS
-# Each chain starts and ends at the free flops of clk nearest to its own pins, since those two paths
-# carry the port budgets in functional mode. Both modes time the scan ports on clk, and a chain that
-# began at an axi_clk flop missed hold at its input by 60 ps. The other flops are cut into vertical
+# Each chain starts and ends at the free axi_clk flops nearest to its own pins, since the functional
+# constraints give the scan pins the south edge's budget against axi_clk. A chain that began at a clk
+# flop had a window of 7 to 25 ps there, and one timed on clk that began at an axi_clk flop missed hold
+# at its input by 60 ps. The other flops are cut into vertical
 # strips of equal count, taken in the order of the chains' pins from the west. Between its ends a chain
 # climbs the west half of its strip and comes down the east half. Each clock domain of a strip is swept
 # on its own, so a chain changes clock only where its domains meet and at its ends.
@@ -130,7 +131,7 @@ set free $flops
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set pair {}
     foreach port [list scan_in\[$chain\] scan_out\[$chain\]] {
-        set index [nearest $free [pin_location $port] clk]
+        set index [nearest $free [pin_location $port] axi_clk]
         lappend pair [lindex $free $index]
         set free [lreplace $free $index $index]
     }
@@ -166,6 +167,34 @@ foreach entry $by_pin {
     }
     lappend order [lindex $ends $chain 1]
     lset chains $chain $order
+}
+
+# B0 takes A0's chains flop for flop, so that the two outlines keep one netlist. Its lockup latches then
+# fall where A0's do.
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) ne ""} {
+    set by_name [dict create]
+    foreach flop $flops {
+        dict set by_name [[lindex $flop 0] getName] $flop
+    }
+    set chains [lrepeat $chain_count {}]
+    set stream [open $::env(SCAN_ORDER) r]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^chain (\d+) } $line -> chain]} {
+            continue
+        }
+        if {[regexp {^  (true|inverted) (\S+) (\S+)$} $line -> phase name domain]} {
+            if {![dict exists $by_name $name]} {
+                error "scan: $name of $::env(SCAN_ORDER) is not a scan flop here"
+            }
+            lset chains $chain [linsert [lindex $chains $chain] end [dict get $by_name $name]]
+            dict unset by_name $name
+        }
+    }
+    close $stream
+    if {[dict size $by_name] > 0} {
+        error "scan: [dict size $by_name] scan flops are on no chain of $::env(SCAN_ORDER)"
+    }
+    puts "scan: chains taken from $::env(SCAN_ORDER)"
 }
 
 # STITCHING

@@ -1,3 +1,6 @@
+# The router's own commands sit behind the procedures of the hooks file.
+source $::env(LAYOUT_HOOKS)
+
 # LIBRARIES AND CONSTRAINTS
 # Setup is repaired and judged at the slow corner and hold at the fast one. The macros have a typical
 # view only, which serves at both.
