@@ -331,9 +331,18 @@ access takes:
    * - ID, STATUS or POLY read, POLY write, SLVERR for the address
      - 6
      - 3
-   * - table commit or table read
+   * - table commit
      - 6
      - 3
+   * - table read
+     - 8
+     - 4
+
+A table read takes one more ``clk`` cycle than a commit. The 32-bit piece of a pattern word is selected from the
+macro outputs in the cycle after the read and registered beside the towers, and the register block takes it in
+the next cycle, because selecting it and carrying it to the AXI block in one cycle missed setup at placement. A
+profile piece is taken in the cycle after its read, and its response waits the same cycle, so both tables answer
+alike.
 
 Clocks, resets and test modes
 =============================
@@ -369,7 +378,9 @@ an operation in P5 at that edge would then still leave a valid result.
 There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. Every
 flop is a scan flop, in 8 chains within 10% of each other, with a lockup latch wherever a chain passes from one
 clock to the other. The chains are stitched by location after the first global placement, so the RTL leaves
-``scan_in`` unread and ties ``scan_out`` to 0. The macros are not scanned, and their contents are undefined after a
+``scan_in`` unread and ties ``scan_out`` to 0. Each chain begins and ends at the ``axi_clk`` flop nearest its
+pins, because the functional constraints give the scan pins the south edge's budget against ``axi_clk``. B0
+stitches A0's chains flop for flop, so that both outlines keep one netlist. The macros are not scanned, and their contents are undefined after a
 shift, since their enables come from flops that the shift sets at random.
 
 Every data register group without reset is clocked through a ``gfu_clock_gate`` enabled by its stage's valid, from

@@ -239,7 +239,8 @@ module arras_gfu (
   logic [5:0]   pattern_addr;
   logic [255:0] pattern_wdata;
   logic         pattern_grant;
-  logic [255:0] pattern_rdata;
+  logic [2:0]   pattern_piece;
+  logic [31:0]  pattern_rdata;
 
   gfu_permute u_permute (
     .clk        (clk),
@@ -256,6 +257,7 @@ module arras_gfu (
     .tbl_sel    (pattern_sel),
     .tbl_addr   (pattern_addr),
     .tbl_wdata  (pattern_wdata),
+    .tbl_piece  (pattern_piece),
     .tbl_grant  (pattern_grant),
     .tbl_rdata  (pattern_rdata)
   );
@@ -357,6 +359,7 @@ module arras_gfu (
     .pattern_sel     (pattern_sel),
     .pattern_addr    (pattern_addr),
     .pattern_wdata   (pattern_wdata),
+    .pattern_piece   (pattern_piece),
     .pattern_grant   (pattern_grant),
     .pattern_rdata   (pattern_rdata)
   );

@@ -14,8 +14,9 @@ module gfu_permute (
   input  logic [2:0]   tbl_sel,
   input  logic [5:0]   tbl_addr,
   input  logic [255:0] tbl_wdata,
+  input  logic [2:0]   tbl_piece,
   output logic         tbl_grant,
-  output logic [255:0] tbl_rdata
+  output logic [31:0]  tbl_rdata
 );
 
   // Pair distance of stage s. Stages 0 to 7 form the inverse butterfly,
@@ -155,7 +156,38 @@ module gfu_permute (
     );
   end
 
-  assign tbl_rdata = pattern_word[read_macro];
+  // TABLE READ PIECE
+
+  // The AXI side reads one 32-bit piece of a macro word. It is selected from
+  // the macro outputs in the cycle after the read and registered here, and the
+  // register block takes it a cycle later. Selecting and carrying it to the
+  // AXI block in one cycle missed setup by up to 86 ps at placement.
+  logic [31:0] pattern_piece [8];
+  logic        read_done;
+  logic        clk_piece;
+
+  for (genvar m = 0; m < 8; m++) begin : g_piece
+    assign pattern_piece[m] = pattern_word[m][32 * tbl_piece +: 32];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= table_read;
+    end
+  end
+
+  gfu_clock_gate u_gate_piece (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (clk_piece)
+  );
+
+  always_ff @(posedge clk_piece) begin
+    tbl_rdata <= pattern_piece[read_macro];
+  end
 
   // STAGE CONTROLS
 

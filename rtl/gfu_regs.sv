@@ -31,8 +31,9 @@ module gfu_regs (
   output logic [2:0]   pattern_sel,
   output logic [5:0]   pattern_addr,
   output logic [255:0] pattern_wdata,
+  output logic [2:0]   pattern_piece,
   input  logic         pattern_grant,
-  input  logic [255:0] pattern_rdata
+  input  logic [31:0]  pattern_rdata
 );
 
   localparam logic [31:0] ID_VALUE = 32'h47465501;
@@ -44,6 +45,7 @@ module gfu_regs (
     REQUEST,
     TABLE,
     TABLE_DATA,
+    TABLE_PIECE,
     DONE
   } state_t;
 
@@ -145,6 +147,7 @@ module gfu_regs (
   assign pattern_sel = request_address[7:5];
   assign pattern_addr = request_address[13:8];
   assign pattern_wdata = stage_data;
+  assign pattern_piece = request_address[4:2];
 
   assign table_grant = profile_grant || pattern_grant;
 
@@ -165,7 +168,7 @@ module gfu_regs (
     end
   end
 
-  assign table_word = is_profile ? profile_rdata[32 * request_address[2] +: 32] : pattern_rdata[32 * request_address[4:2] +: 32];
+  assign table_word = is_profile ? profile_rdata[32 * request_address[2] +: 32] : pattern_rdata;
 
   // REQUEST SEQUENCE
 
@@ -217,6 +220,9 @@ module gfu_regs (
           end
         end
         TABLE_DATA: begin
+          state <= TABLE_PIECE;
+        end
+        TABLE_PIECE: begin
           state <= DONE;
         end
         DONE: begin
@@ -239,7 +245,11 @@ module gfu_regs (
   logic load_response;
   logic clk_response;
 
-  assign load_response = state == REQUEST || timeout || state == TABLE_DATA;
+  // A profile piece is loaded in the cycle after its read, while the macro
+  // output holds it. A pattern piece is registered beside the towers in that
+  // cycle and loaded in the next, so both table reads answer at one time.
+  assign load_response = state == REQUEST || timeout || (state == TABLE_DATA && is_profile)
+                         || (state == TABLE_PIECE && !is_profile);
 
   gfu_clock_gate u_gate_response (
     .clk         (clk),
@@ -249,7 +259,7 @@ module gfu_regs (
   );
 
   always_ff @(posedge clk_response) begin
-    if (state == TABLE_DATA) begin
+    if (state == TABLE_DATA || state == TABLE_PIECE) begin
       ack_error <= 1'b0;
       ack_rdata <= table_word;
     end else if (state == TABLE) begin

@@ -5,7 +5,7 @@ r01's repairs added about 5,100 hold buffers against the specification's estimat
 margin of 10 ps over the constraints' 8 ps of hold uncertainty. We classified the cells that the hold passes
 added on one build (the baseline below, the netlist before the request copy on the first grid), fixed the
 causes, and rebuilt. The builds were made in a working copy, and ``signoff run --only timing`` was run on each
-routed layout. The changes landed in commit HOLD_COMMIT.
+routed layout. The changes landed in commit 4c9530b.
 
 Classification
 --------------
