@@ -245,6 +245,11 @@ worst-paths: $(PLACE_DIR)/place.odb scripts/worst_paths.tcl $(FUNC_SDC)
 # fails, and the target fails if any did.
 .PHONY: signoff power-sources
 
+# The sign-off command's own parallel jobs, apart from the layout's pinned threads. SIGNOFF_FLAGS adds
+# options such as --record, which writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS = 8
+SIGNOFF_FLAGS ?=
+
 POWER_SOURCES = signoff/$(DESIGN)$(if $(filter b0,$(VARIANT)),_b0).sources.toml
 SIGNOFF_VARIANT_CONFIG = signoff/$(DESIGN)$(if $(filter b0,$(VARIANT)),_b0).toml
 
@@ -255,7 +260,7 @@ power-sources: $(FINAL_DIR)/final.def scripts/power_sources.py
 # compared with A0's.
 signoff: gds power-sources $(if $(filter b0,$(VARIANT)),$(BUILD)/final/final.def)
 	@failed=0; \
-	signoff run $(SIGNOFF_VARIANT_CONFIG) -j $(THREADS) || failed=1; \
+	signoff run $(SIGNOFF_VARIANT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check || failed=1; \
 	$(MAKE) --no-print-directory vt-check VT_CHECK_DEF=$(FINAL_DIR)/final.def || failed=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_NETLIST=$(FINAL_DIR)/final.v || failed=1; \
