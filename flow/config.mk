@@ -60,10 +60,13 @@ export CLOCK_BALANCE_TOLERANCE = 10
 # global routes), so the hold margin before routing covers all but a few ends, which the repair on
 # extracted wires takes. Sign-off read hold at FF up to 5.7 ps worse than the flow's extracted wires on
 # one layout and 4.7 ps on the next, mostly on paths through delay cells, which it times faster, and the
-# routed margin covers that.
+# routed margin covers that. On B0's first layout with this flow, sign-off read 6.7 ps worse than the
+# flow at a pattern macro's write-data pin behind an axi_clk flop, and missed by 0.6 ps, so B0 keeps 8 ps.
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
-export ROUTED_HOLD_MARGIN = 6
+routed_hold_margin_a0 = 6
+routed_hold_margin_b0 = 8
+export ROUTED_HOLD_MARGIN = $(routed_hold_margin_$(VARIANT))
 
 # ROUTING
 # The detailed router keeps four threads on any machine.
