@@ -5,6 +5,8 @@ A whole sign-off of A0 (``signoff run signoff/arras_gfu.toml -j 8 --record``, 50
 commit 32d287c: the request copy, the second grid change, and the flow before the hold work of h01. The views
 for the ``rebuilt`` check were copied from that layout's ``make handoff`` into the working tree, not committed.
 
+That layout's placement had a WNS of +3.7 ps at SS (TNS 0, 8,126 um2 of cells), the row p06 of the run table.
+
 Result: SIGNOFF FAIL with 28 checks passing, among them ``ir`` (1.75% on VSS), ``drc``, ``lvs``, ``equiv``,
 ``rtl``, ``gatesim``, ``clocks`` and ``power`` (139.9 mW at TT, 99.6 mW of it in the macros). Two failed:
 

@@ -121,6 +121,42 @@ the clock tree.
      - 0
      - 0 (deck)
      - 8,564
+   * - `p06`_
+     - d34aff9
+     - placement
+     - +3.7
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 8,126
+   * - `h01`_
+     - working copy before 4c9530b
+     - GDS, timing
+     - +4.4
+     - 0
+     - +1.6
+     - 0
+     - 0 (router)
+     - 8,204
+   * - `s05`_
+     - 32d287c
+     - sign-off
+     - -1.1
+     - -3.7
+     - +6.0
+     - 0
+     - 0 (deck)
+     - 8,384
+   * - `s06`_
+     - f722cf1
+     - sign-off, PASS
+     - +36.5
+     - 0
+     - +2.8
+     - 0
+     - 0 (deck)
+     - 8,303
 
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
@@ -132,3 +168,7 @@ the clock tree.
 .. _s02: s02_first_signoff.rst
 .. _s03: s03_power_grid.rst
 .. _s04: s04_power_mesh.rst
+.. _p06: s05_second_signoff.rst
+.. _h01: h01_hold_repair.rst
+.. _s05: s05_second_signoff.rst
+.. _s06: s06_a0_closing.rst
