@@ -592,11 +592,11 @@ M2 to M7.
 Insertion and skew
 ------------------
 
-``make clock-check`` measures the routed layout of commit c4dbfb6 (A0). Each corner is timed in a session of its
-own with that corner's libraries, on parasitics extracted from the routed wires with the platform's rules, and
-the functional constraints are read with propagated clocks, so the 5% derates apply. Insertion is the late rising
-arrival at every flop and macro clock pin, and skew is the spread of those arrivals within each clock. The check
-fails above the caps of 350 ps and 80 ps, and reports the aims of 300 ps and 60 ps.
+``make clock-check`` measures the routed layout of run s06 (A0, commit f722cf1). Each corner is timed in a
+session of its own with that corner's libraries, on parasitics extracted from the routed wires with the
+platform's rules, and the functional constraints are read with propagated clocks, so the 5% derates apply.
+Insertion is the late rising arrival at every flop and macro clock pin, and skew is the spread of those arrivals
+within each clock. The check fails above the caps of 350 ps and 80 ps, and reports the aims of 300 ps and 60 ps.
 
 .. list-table::
    :header-rows: 1
@@ -611,52 +611,52 @@ fails above the caps of 350 ps and 80 ps, and reports the aims of 300 ps and 60 
      - skew (ps)
    * - SS
      - ``clk``
-     - 6,337
-     - 243.9
-     - 275.3
-     - 292.1
-     - 48.2
+     - 6,412
+     - 268.4
+     - 294.8
+     - 313.3
+     - 44.9
    * - SS
      - ``axi_clk``
      - 372
-     - 270.5
-     - 276.1
-     - 282.0
-     - 11.5
+     - 280.9
+     - 292.2
+     - 301.1
+     - 20.2
    * - TT
      - ``clk``
-     - 6,337
-     - 185.4
-     - 205.9
-     - 219.0
-     - 33.6
+     - 6,412
+     - 200.3
+     - 220.1
+     - 236.2
+     - 35.9
    * - TT
      - ``axi_clk``
      - 372
-     - 205.1
-     - 208.3
-     - 214.0
-     - 8.9
+     - 217.5
+     - 223.2
+     - 231.9
+     - 14.3
    * - FF
      - ``clk``
-     - 6,337
-     - 152.7
-     - 167.1
-     - 178.3
-     - 25.6
+     - 6,412
+     - 162.7
+     - 178.5
+     - 192.8
+     - 30.1
    * - FF
      - ``axi_clk``
      - 372
-     - 167.0
-     - 169.8
-     - 175.0
-     - 8.0
+     - 180.2
+     - 183.5
+     - 192.0
+     - 11.8
 
-Both clocks meet the caps and the aims at every corner. At SS the insertion is 57.9 ps inside its cap and the
-skew 31.8 ps inside its cap. The macro clock pins arrive early, from 243.9 to 266.6 ps against 262.8 to 292.1 ps
-at the flops, and the earliest of them sets the minimum. The mean arrival of ``axi_clk`` lies 0.8 ps after that
-of ``clk`` at SS, 2.4 ps at TT and 2.7 ps at FF. The final stage's report puts every register on a port path
-within 31.4 ps of the mean arrival of ``clk`` (5.8 ps for ``axi_clk``), against the 47 ps allowed.
+Both clocks meet the caps at every corner. At SS the insertion is 36.7 ps inside its cap and 13.3 ps over the
+aim of 300 ps, which the plan set for a designed trunk that was not built. The skew meets its aim. The macro clock
+pins arrive first, from 268.4 to 290.7 ps at SS, and set the minimum. The mean arrival of ``axi_clk`` lies 2.6 ps
+before that of ``clk`` at SS and 3.2 and 5.0 ps after it at TT and FF. Sign-off puts every register on a port
+path within 15.9 ps of its clock's mean arrival, against the 47 ps allowed.
 
 Gated nets
 ----------
@@ -666,20 +666,19 @@ the tree builder, which builds a subtree for it and balances it against the unga
 spans the die arrives with the rest. The plan asked for a gate and an enable flop for each clock-tree tile that a
 group covers. We did not build these copies: the review case behind that rule (DR-6) was a gated net left
 unbalanced across the die, and the balanced subtrees remove it. The routed A0 tree had 68 of its 118 gated nets
-reaching more than one tile of a 4 x 4 grid and still met both caps, with the gated registers inside the 48.2 ps
-of skew above. The clock check on both outlines is the test of this choice.
+reaching more than one tile of a 4 x 4 grid and still met both caps (292.1 ps and 48.2 ps at SS then). The clock check on both outlines is the test of this choice.
 
 Deviation from the plan
 -----------------------
 
 The plan had a designed trunk on M6 and M7 with a double-width rule, from the west pins to the centre of the common
 span, feeding an H-tree of 16 taps, with the tree builder working only below the taps and each clock gate at its
-tile's tap. None of this was built. The tree builder's own tree from the pins met both caps and both aims at its
-first routed run, so neither the designed trunk nor the H-tree was needed to meet them. The trunk rule is double
-spacing rather than double width, for the reason given above. The gates are placed among their registers rather
-than at taps, for the reason given above.
+tile's tap. None of this was built. The tree builder's own tree from the pins met both caps at every routed run, so
+neither the designed trunk nor the H-tree was needed to meet them. Its insertion at SS is 13.3 ps over the 300 ps
+aim in run s06. The trunk rule is double spacing rather than double width, for the reason given above, and the
+gates are placed among their registers rather than at taps.
 
-B0 gets its own tree from the same settings. It has not been built yet.
+B0 gets its own tree from the same settings.
 
 Power grid
 ==========
@@ -814,8 +813,10 @@ Port paths keep what the neighbours leave of the cycle, after uncertainty and de
 
 Every macro input has a hold requirement of 50 ps in the library, 55 ps after the derate, plus 8 ps of hold
 uncertainty, against about 25 ps of clock-to-output from a flop at FF. About 2,900 macro inputs are driven from
-registers with little logic between, so hold repair adds up to about 2,900 delay cells, about 6% of the cell
-count, most of them in the tower channels.
+registers with little logic between, so we expected hold repair to add up to about 2,900 delay cells, most of
+them in the tower channels. Measured, it is far less (run h01): the macro clock pins arrive about 20 ps ahead of
+the flops, so only a few macro inputs miss hold, and the whole repair adds about 1,300 delay cells, mostly at
+scan inputs of neighbouring flops and at inputs from the ports.
 
 Sizes and margins
 =================
