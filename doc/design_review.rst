@@ -6,6 +6,8 @@ The plan was reviewed before design work by working concrete cases through it: p
 floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Every
 row below was shown with its failing case, and the specification carries the fix. Rows DR-1 to DR-9 come from the
 first review, R2-1 to R2-3 from the second, and SP-1 to SP-3 were found while the specification was written.
+Rows R3-1 to R3-4 come from a third review, of the changes made after RTL freeze: the request copy in the register
+block, the registered read piece of the pattern table, and the scan pins' budget against ``axi_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +139,32 @@ first review, R2-1 to R2-3 from the second, and SP-1 to SP-3 were found while th
        side sees.
      - Bench one-cycle ``rst_n`` pulses on both phases during a POLY write and during a timing-out table access,
        checking POLY and the time-out count are 0 afterwards.
+   * - R3-1
+     - AW, W and AR are accepted at one edge ``A``. The write goes first, so a POLY read behind a commit whose macro
+       is free at ``A+8`` answers at ``A+18``, 9 ``axi_clk`` cycles, against 8 for a register access; a table read
+       behind a waiting commit answered at ``A+98`` against 48 cycles, and a read whose macro was free only from
+       ``A+4`` to ``A+11`` ended with SLVERR where the time-out window promised OKAY.
+     - serious
+     - The interface counts the bounds and the time-out window of a read accepted with a write from the write's B
+       handshake, which the request copy and the table read already follow.
+     - Open: a bench case posting AW, W and AR together, with the read's bounds taken from the B handshake.
+   * - R3-2
+     - The specification said a table read takes one more ``clk`` cycle than a commit, against 8 and 6 in its own
+       table.
+     - minor
+     - Corrected to one more ``axi_clk`` cycle (two ``clk`` cycles).
+     - The table read span of the ``axi`` bench run.
+   * - R3-3
+     - No reset case reaches a table read in the two cycles after its macro read, where the request copy and the
+       registered piece added states.
+     - minor
+     - None in the design: a scratch run of the register block with ``rst_n`` and ``axi_rst_n`` at every offset gave
+       SLVERR, OKAY with the data, or no response as the interface states.
+     - Open: profile and pattern reads in the bench's ``rst_n`` sweep and ``axi_rst_n`` cases.
+   * - R3-4
+     - Comments in ``constraints/func.sdc`` and ``flow/stage.tcl`` still say the scan inputs carry no timed path in
+       functional mode, or are timed against ``clk``, and the flow's port-register report leaves the scan ports out.
+     - minor
+     - Open: the comments and the report are to follow the constraints, which time the scan pins against
+       ``axi_clk``.
+     - Read-through; ``make clock-check`` listing the chain-end flops.

@@ -338,11 +338,11 @@ access takes:
      - 8
      - 4
 
-A table read takes one more ``clk`` cycle than a commit. The 32-bit piece of a pattern word is selected from the
-macro outputs in the cycle after the read and registered beside the towers, and the register block takes it in
-the next cycle, because selecting it and carrying it to the AXI block in one cycle missed setup at placement. A
-profile piece is taken in the cycle after its read, and its response waits the same cycle, so both tables answer
-alike.
+A table read takes one more ``axi_clk`` cycle (two ``clk`` cycles) than a commit. The 32-bit piece of a pattern
+word is selected from the macro outputs in the cycle after the read and registered beside the towers, and the
+register block takes it in the next cycle, because selecting it and carrying it to the AXI block in one cycle
+missed setup at placement. A profile piece is taken in the cycle after its read, and its response waits the same
+cycle, so both tables answer alike.
 
 Clocks, resets and test modes
 =============================
@@ -369,8 +369,8 @@ Both resets are synchronous and active low, and a port accepts nothing while the
 - ``axi_rst_n`` clears the staging word at its ``axi_clk`` edge, and the core's half follows at the next ``clk``
   edge. A table access still waiting in ``gfu_regs`` at that edge is held off there, or a commit would write the
   cleared word under the copied write flag.
-- ``gfu_regs`` copies a request at the third ``clk`` edge after its acceptance on the AXI port and tries the macro
-  at the 64 consecutive edges from the fourth. This fixes the time-out window that the interface document gives.
+- ``gfu_regs`` copies a request at the third ``clk`` edge after its acceptance on the AXI port (for a read accepted
+  with a write, after the write's B handshake) and tries the macro at the 64 consecutive edges from the fourth. This fixes the time-out window that the interface document gives.
 
 ``rst_n`` reaches every control flop in the cycle in which it is sampled. It cannot be registered first, because
 an operation in P5 at that edge would then still leave a valid result.
