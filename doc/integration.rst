@@ -6,9 +6,10 @@ Arras-GFU is one flat ASAP7 block, ``arras_gfu``, built from one netlist in two 
 present outline, and B0 cedes an east strip to the growing load-store slot. Both outlines have the same ports, pin
 order, constraints and targets, and the chip places either one as a hard block with pins on all four edges.
 
-Neither outline is signed off yet, and the open items stand in ``signoff/pending``. Each figure below names the
-run in ``runs/``, the make target or the view that gave it. Figures that rest on the typical-only SRAM models are
-marked as estimates, and what has not been measured is said to be so.
+A0 is signed off (run s06). B0 passes the sign-off command (run s07) but not yet the project's own floorplan check,
+which finds power on 5.10% of the M5 tracks against 5%, so it is not signed off. Each figure below names the run in
+``runs/``, the make target or the view that gave it. Figures that rest on the typical-only SRAM models are marked
+as estimates, and what has not been measured is said to be so.
 
 Outlines
 ========
@@ -33,8 +34,8 @@ Outlines
      - 1.60
      - 1.40
    * - starting utilization
-     - 42.0% (s02)
-     - 48.07% (p05)
+     - 42.04% (s06)
+     - 48.07% (s07)
 
 B0 is A0 less its east strip of 38.340 um. The rest is the same or is rebuilt:
 
@@ -45,8 +46,9 @@ B0 is A0 less its east strip of 38.340 um. The rest is the same or is rebuilt:
   stand on the B0 edge.
 - In A0 the bypass registers for ``ls_byp_data`` are held in a region in the east strip. In B0 they are placed
   without a region.
-- Placement, scan stitching, the clock tree and routing are done for each outline, so the two layouts differ in
-  their scan chains and their timing. B0's sign-off holds its ports, logic and pin order to A0's routed layout.
+- Placement, the clock tree and routing are done for each outline, so the two layouts differ in their timing. B0
+  stitches A0's scan chains flop for flop, and its sign-off holds its ports, logic and pin order to A0's routed
+  layout.
 
 Pins
 ====
@@ -219,9 +221,8 @@ period, and the block has no crossing logic or synchronizers. The chip must prov
 Insertion
 ---------
 
-The block's own tree starts at each clock pin. ``make clock-check`` measured the routed A0 layout at each corner
-in its own session, on extracted parasitics with the 5% derates, at every flop and macro clock pin (commit
-c4dbfb6, the specification's Insertion and skew section):
+The block's own tree starts at each clock pin. ``make clock-check`` measured the routed A0 layout of run s06 at
+each corner in its own session, on extracted parasitics with the 5% derates, at every flop and macro clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -235,49 +236,50 @@ c4dbfb6, the specification's Insertion and skew section):
      - skew (ps)
    * - SS
      - ``clk``
-     - 243.9
-     - 275.3
-     - 292.1
-     - 48.2
+     - 268.4
+     - 294.8
+     - 313.3
+     - 44.9
    * - SS
      - ``axi_clk``
-     - 270.5
-     - 276.1
-     - 282.0
-     - 11.5
+     - 280.9
+     - 292.2
+     - 301.1
+     - 20.2
    * - TT
      - ``clk``
-     - 185.4
-     - 205.9
-     - 219.0
-     - 33.6
+     - 200.3
+     - 220.1
+     - 236.2
+     - 35.9
    * - TT
      - ``axi_clk``
-     - 205.1
-     - 208.3
-     - 214.0
-     - 8.9
+     - 217.5
+     - 223.2
+     - 231.9
+     - 14.3
    * - FF
      - ``clk``
-     - 152.7
-     - 167.1
-     - 178.3
-     - 25.6
+     - 162.7
+     - 178.5
+     - 192.8
+     - 30.1
    * - FF
      - ``axi_clk``
-     - 167.0
-     - 169.8
-     - 175.0
-     - 8.0
+     - 180.2
+     - 183.5
+     - 192.0
+     - 11.8
 
-- The caps are 350 ps of insertion and 80 ps of skew. At SS the macro clock pins arrive first (243.9 to
-  266.6 ps) and set the minimum of ``clk``.
-- Two ``BUFx4`` delay cells at the root of ``axi_clk`` put its mean arrival 0.8 ps after that of ``clk`` at SS,
-  2.4 ps at TT and 2.7 ps at FF.
-- Registers on port paths lie within 17.1 ps of the mean arrival, against 47 ps allowed (run s02, sign-off's
+- The caps are 350 ps of insertion and 80 ps of skew. The macro clock pins arrive first (268.4 to 290.7 ps at
+  SS) and set the minimum of ``clk``.
+- The mean arrival of ``axi_clk`` lies 2.6 ps before that of ``clk`` at SS, and 3.2 and 5.0 ps after it at TT
+  and FF.
+- Registers on port paths lie within 15.9 ps of the mean arrival, against 47 ps allowed (run s06, sign-off's
   ``clocks`` check).
 - The timing models carry the insertion of both clocks at each corner as clock-tree path arcs.
-- B0's insertion and skew are not yet measured.
+- B0 (run s07) has 307.7 ps of insertion and 42.3 ps of skew for ``clk`` at SS (``axi_clk`` 294.2 and 13.1 ps),
+  and its port registers lie within 12.0 ps of the mean arrival.
 
 Resets
 ======
@@ -403,14 +405,14 @@ specification's Timing budget section.
      - 4 fF
    * - south
      - ``scan_en``, ``scan_in``
-     - ``clk``
+     - ``axi_clk``
      - 750
      -
      - ``BUFx4_ASAP7_75t_L``
      -
    * - south
      - ``scan_out``
-     - ``clk``
+     - ``axi_clk``
      - 750
      -
      -
@@ -420,11 +422,13 @@ specification's Timing budget section.
   changes no earlier than that arrival.
 - In shift every port has 750 ps each way at the 10 ns period, on ``clk`` or on ``axi_clk`` for the AXI ports and
   ``axi_rst_n``.
-- The whole A0 sign-off met every budget in both modes at SS, TT and FF, with a worst setup slack of +1.8 ps and
-  a worst hold slack of +5.0 ps over the whole block (run s02). The slack at the ports of each edge was not
-  recorded.
-- B0 misses hold by 4.7 ps at FF from ``scan_in[4]`` to ``scan_in[7]``, whose first flops in the AXI and register
-  blocks are clocked 33 to 36 ps after the mean arrival. It stands in ``signoff/pending``.
+- The A0 sign-off met every budget in both modes at SS, TT and FF, with a worst setup slack of +36.5 ps and a
+  worst hold slack of +2.8 ps over the whole block (run s06). The slack at the ports of each edge was not
+  recorded by edge.
+- In functional mode the scan pins carry no data, and they take the south edge's budget against ``axi_clk``. Each
+  chain begins and ends at an ``axi_clk`` flop.
+- B0 met every budget in both modes with a worst setup slack of +18.5 ps and a worst hold slack of +1.5 ps
+  (run s07).
 
 Supply
 ======
@@ -464,8 +468,8 @@ strap of its net under it. The bumps are assumed at these positions, from the di
 
 The bumps of each rail are 50 um apart, so VDD and VSS columns alternate every 25 um along x. The power taken is
 the sustained workload's, with 2.0 mW for each single-port macro and 1.2 mW for each two-port one, that is
-14 x 2.0 + 4 x 1.2 = 32.8 mW for the 18 macros. The workload's power is 139.6 mW at TT, 99.4 mW of it in the
-macros (run s02, an estimate).
+14 x 2.0 + 4 x 1.2 = 32.8 mW for the 18 macros. The workload's power is 139.6 mW at TT, 99.6 mW of it in the
+macros (run s06, an estimate).
 
 .. list-table::
    :header-rows: 1
@@ -480,16 +484,16 @@ macros (run s02, an estimate).
      - context macro 0
      - 3.0 mV
    * - VSS
-     - 1.75% (12.3 mV)
+     - 1.75% (12.2 mV)
      - stream-state macro 0
-     - 1.7 mV
+     - 1.8 mV
 
-These come from run s04, on the current grid. B0's drop is not yet measured. The block's figure takes the bumps
-as ideal sources right above it and spends the whole 2% as its own. At the top the drop limit is shared between
-the levels, because the chip's drop from its bumps to the block's M9 straps adds to the block's own. If the chip
-holds the sum to 2%, its part may be at most the block's margin above. The share given to the block is set at
-the top, and a share below the block's measured drop means the block's grid must be reworked. Bumps placed other
-than as assumed call for the drop to be run again.
+These come from run s06, which gave the same drop as s04. B0's drop is 1.63% on VDD and 1.74% on VSS (run s07). The
+block's figure takes the bumps as ideal sources right above it and spends the whole 2% as its own. At the top the
+drop limit is shared between the levels, because the chip's drop from its bumps to the block's M9 straps adds to
+the block's own. If the chip holds the sum to 2%, its part may be at most the block's margin above. The share given
+to the block is set at the top, and a share below the block's measured drop means the block's grid must be
+reworked. Bumps placed other than as assumed call for the drop to be run again.
 
 Layers and keep-outs
 ====================
@@ -607,10 +611,9 @@ Scan
 ====
 
 Every flop is a scan flop in one of 8 chains. ``flow/scan_insert.tcl`` turns each flop into an ``SDFH`` of the
-same drive, and ``flow/scan_stitch.tcl`` stitches the chains by location after global placement, so each
-outline has its own chains. The chip needs each outline's chain report (``build/arras_gfu/place/scan_chains.txt``
-and ``build/arras_gfu_b0/place/scan_chains.txt``), since the A0 and B0 chains hold their flops in a different
-order.
+same drive, and ``flow/scan_stitch.tcl`` stitches the chains by location after A0's global placement. B0 takes A0's
+chains flop for flop, so both outlines have one chain report (``build/arras_gfu/place/scan_chains.txt``), and
+each chain begins and ends at the ``axi_clk`` flop nearest its pins.
 
 .. list-table::
    :header-rows: 1
@@ -624,48 +627,47 @@ order.
    * - 0
      - 21.328, M7
      - 21.660, M5
-     - 841
-     - 0
+     - 845
+     - 2
    * - 1
      - 24.656, M7
      - 25.020, M5
-     - 841
-     - 0
+     - 845
+     - 2
    * - 2
      - 90.876, M5
      - 91.216, M7
-     - 841
-     - 0
+     - 845
+     - 2
    * - 3
      - 102.972, M5
      - 103.312, M7
-     - 841
-     - 0
+     - 846
+     - 2
    * - 4
      - 189.660, M5
      - 189.968, M7
-     - 841
+     - 845
      - 2
    * - 5
      - 201.756, M5
      - 202.064, M7
-     - 841
+     - 845
      - 2
    * - 6
      - 249.104, M7
      - 249.468, M5
-     - 841
+     - 845
      - 2
    * - 7
      - 257.532, M5
      - 257.872, M7
-     - 842
+     - 846
      - 2
 
-``scan_en`` is at x 96.924 um on M5. The pin positions hold in both outlines. The counts are those of ``make
-place`` on the current RTL for A0, 6,729 flops in all. They have not yet been recorded in ``runs/``, and B0's on
-the current RTL are not yet measured. The lockup latch count follows the placement (7 at s02's A0 layout, 10 at
-s03's).
+``scan_en`` is at x 96.924 um on M5. The pin positions hold in both outlines. The counts are those of run s06,
+6,762 flops and 16 lockup latches in all: each chain passes from ``axi_clk`` to ``clk`` after its first flop and
+back before its last.
 
 - ``SDFH`` has only a QN output, so the chain inverts at every flop. The chain report marks each position true
   or inverted. A chain with an odd count of flops ends in an inverter and an even one in a buffer, so
@@ -683,14 +685,11 @@ is not timed.
 
 ``make scan-sim`` shifts loads of address bits through every chain of the placed netlist, or of the routed one in
 the whole sign-off, with every functional input unknown, and compares every flop and every ``scan_out`` with
-what it should hold. On the routed A0 netlist of the frozen RTL it made 173,876 comparisons without a mismatch.
-No run on the current RTL is recorded yet.
+what it should hold. On the routed A0 netlist of run s06 it made 175,896 comparisons without a mismatch.
+On the routed B0 netlist of run s07, on the same chains, it made as many comparisons without a mismatch.
 
 Not yet measured
 ================
 
-- B0's insertion, skew and static drop.
-- The port slack of each edge, which sign-off met in run s02 but did not record by edge.
-- The scan chain lengths of B0 on the current RTL, and a recorded ``make scan-sim`` on the current RTL in either
-  outline.
+- The port slack of each edge, which sign-off met but did not record by edge.
 - Whether the timing models hold the block's uncertainty and derates.

@@ -370,7 +370,8 @@ Both resets are synchronous and active low, and a port accepts nothing while the
   edge. A table access still waiting in ``gfu_regs`` at that edge is held off there, or a commit would write the
   cleared word under the copied write flag.
 - ``gfu_regs`` copies a request at the third ``clk`` edge after its acceptance on the AXI port (for a read accepted
-  with a write, after the write's B handshake) and tries the macro at the 64 consecutive edges from the fourth. This fixes the time-out window that the interface document gives.
+  with a write, after the write's B handshake) and tries the macro at the 64 consecutive edges from the fourth.
+  This fixes the time-out window that the interface document gives.
 
 ``rst_n`` reaches every control flop in the cycle in which it is sampled. It cannot be registered first, because
 an operation in P5 at that edge would then still leave a valid result.
@@ -378,10 +379,10 @@ an operation in P5 at that edge would then still leave a valid result.
 There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. Every
 flop is a scan flop, in 8 chains within 10% of each other, with a lockup latch wherever a chain passes from one
 clock to the other. The chains are stitched by location after the first global placement, so the RTL leaves
-``scan_in`` unread and ties ``scan_out`` to 0. Each chain begins and ends at the ``axi_clk`` flop nearest its
-pins, because the functional constraints give the scan pins the south edge's budget against ``axi_clk``. B0
-stitches A0's chains flop for flop, so that both outlines keep one netlist. The macros are not scanned, and their contents are undefined after a
-shift, since their enables come from flops that the shift sets at random.
+``scan_in`` unread and ties ``scan_out`` to 0. Each chain begins and ends at the ``axi_clk`` flop nearest its pins,
+because the functional constraints give the scan pins the south edge's budget against ``axi_clk``. B0 stitches A0's
+chains flop for flop, so that both outlines keep one netlist. The macros are not scanned, and their contents are
+undefined after a shift, since their enables come from flops that the shift sets at random.
 
 Every data register group without reset is clocked through a ``gfu_clock_gate`` enabled by its stage's valid, from
 a local copy of the valid flop, with ``scan_en`` on the gate's test enable. Lanes gate per lane. Wide groups (table
@@ -666,7 +667,8 @@ the tree builder, which builds a subtree for it and balances it against the unga
 spans the die arrives with the rest. The plan asked for a gate and an enable flop for each clock-tree tile that a
 group covers. We did not build these copies: the review case behind that rule (DR-6) was a gated net left
 unbalanced across the die, and the balanced subtrees remove it. The routed A0 tree had 68 of its 118 gated nets
-reaching more than one tile of a 4 x 4 grid and still met both caps (292.1 ps and 48.2 ps at SS then). The clock check on both outlines is the test of this choice.
+reaching more than one tile of a 4 x 4 grid and still met both caps (292.1 ps and 48.2 ps at SS then). The clock
+check on both outlines is the test of this choice.
 
 Deviation from the plan
 -----------------------

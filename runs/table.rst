@@ -157,6 +157,15 @@ the clock tree.
      - 0
      - 0 (deck)
      - 8,303
+   * - `s07`_ B0
+     - d4367bc
+     - sign-off, PASS
+     - +18.5
+     - 0
+     - +1.5
+     - 0
+     - 0 (deck)
+     - 8,262
 
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
@@ -172,3 +181,4 @@ the clock tree.
 .. _h01: h01_hold_repair.rst
 .. _s05: s05_second_signoff.rst
 .. _s06: s06_a0_closing.rst
+.. _s07: s07_b0_closing.rst

@@ -7,70 +7,66 @@ runs CRC-16/T10-DIF, CRC-32C, the NVMe CRC-64, the 64b/66b scrambler and the 3GP
 cycle, and a 256-bit Beneš network permutes any result. Tables sit in 18 SRAM macros and load over AXI4-Lite.
 The block is built flat in ASAP7 at 1.06 GHz (SS), in two outlines, A0 and B0, from one netlist.
 
-![A0 after placement](doc/layout_a0.png)
+![A0, routed: macros, cells and clock nets](doc/layout_a0.png)
 
-The design is **not signed off**. A0 is routed to GDS and its first whole sign-off run ended in SIGNOFF FAIL
-with 25 checks passing. A grid change since then cleared DRC and lowered the IR drop, which still misses 2%, and
-the open items stand in `signoff/pending`. B0 is placed but not yet routed. Figures come from the layout of commit d84c0b1 (RTL of
-commit 3f86b7b) unless a row names another run.
-
-## RTL freeze
-
-The RTL is frozen at commit 3f86b7b. The scan netlist holds 48,923 standard cells with 7,334 um2 of cell area,
-besides 17,599 um2 of macros. At 42% utilisation and a width of 1.6 times the height, this gives the A0 die of
-308.016 x 192.510 um (core area 58,220 um2). B0 keeps the height and is 269.676 um wide, for 48%. Later RTL
-changes need a reason from a report, a review or a failing test.
+**A0 is signed off**: `make signoff` from a clean checkout of commit f722cf1 gave SIGNOFF PASS with every own
+check passing (run [s06](runs/s06_a0_closing.rst)). `make signoff VARIANT=b0` at commit d4367bc, in the same
+folder after A0's build, gave SIGNOFF PASS for B0 (run [s07](runs/s07_b0_closing.rst)), but B0's own floorplan
+check fails on power taking 5.10% of the M5 tracks against 5%, so **B0 is not signed off**. In those clones the
+`lock` check had nothing to compare, as they lie outside the folder with the locked copy; `signoff lock` passes
+in the working checkout. Release 1.0 has not been made.
 
 ## Targets and results
 
-| target | specification | measured | run |
+Figures are from the sign-off command unless a make target is named. A0's come from run s06 at commit f722cf1.
+B0's come from run s07 at commit d4367bc.
+
+| target | specification | A0 | B0 |
 |---|---|---|---|
-| core clock | 943.4 ps (1.06 GHz) at SS | setup slack +1.8 ps, hold +5.0 ps, both modes, SS/TT/FF | [s02](runs/s02_first_signoff.rst) |
-| AXI clock | 1886.8 ps, edge-aligned | timed in the same run | s02 |
-| uncertainty, derates, port budgets | 28/8 ps, 5%, by edge | sign-off `sdc`, `constrained`, `exceptions` pass | s02 |
-| insertion delay | 350 ps at most | 292.1 ps at SS (clk), 282.0 ps (axi_clk) | `make clock-check` on s02's layout |
-| skew | 80 ps at most | 48.2 ps at SS (clk), 11.5 ps (axi_clk) | `make clock-check` |
-| port registers | within 47 ps of the mean | 17.1 ps | s02 `clocks` |
-| latency | 7 cycles or less | 7 | bench, s02 |
-| throughput | 1,000 operations per 1,000 cycles | 1,000 | bench, s02 |
-| lanes and size | 16 lanes, about 50,000 cells | 16 lanes, 48,923 cells | [s01](runs/s01_first_synthesis.rst), s02 |
-| Vt mix | SLVT 35% of cells at most | 9.1% of placed cells | `make vt-check` on s02's layout |
-| outline A0 | width 1.6 x height, 42% | 308.0 x 192.5 um, 42.0% at start, 45.0% routed | s02 |
-| outline B0 | same height, 48% | 269.7 x 192.5 um, 48.1% at start, placed, not routed | [p05](runs/p05_b0_placement.rst) |
-| B0 pins | north, west, south unmoved | 1,206 of 1,206 pins kept against A0 | p05 |
-| layers | M1 to M7 signal, M8 and M9 power | sign-off `routing` passes with top layer M7 | s02 |
-| static IR drop | 2% per rail | **3.41% VDD, 3.92% VSS (open)** | [s03](runs/s03_power_grid.rst) |
-| DRC, LVS | clean | DRC passes after the grid change (26 markers in s02), LVS passes | s03, s02 |
-| scan | 8 chains within 10% | 835 or 836 flops a chain; 10 lockup latches at s03's placement, 7 at s02's | `make floorplan-check` |
-| scan shift | every chain shifts | 173,876 comparisons on the routed netlist, no mismatch | `make scan-sim` |
-| control outputs after reset | none unknown | none unknown, inputs at 0 and at X | `make xprop` |
-| gated clock nets | each inside one tree tile | **68 of 118 cross a tile edge (open)** | `make clock-check` |
-| coverage, mutants | 90% lines and branches; 26/30, 14/20 | 99.3%, 98.5%; 30/30, 17/20 | s02, [m01](runs/m01_coverage_mutants.rst) |
-| equivalence, RTL match | proved | sign-off `equiv` and `rtl` pass | s02 |
-| power on the workload | reported | 139.6 mW at TT, 99.4 mW of it in the macros | s02 |
-| sign-off | SIGNOFF PASS in both outlines | SIGNOFF FAIL on A0 (structure and drc since fixed; ir and record open) | s02, s03 |
+| core clock | 943.4 ps (1.06 GHz) at SS | setup +36.5 ps, hold +2.8 ps at FF, both modes, SS/TT/FF | setup +18.5 ps, hold +1.5 ps at FF |
+| AXI clock | 1886.8 ps, edge-aligned | timed in the same run | same |
+| insertion delay | 350 ps at most | 313.3 ps (`clk`), 301.1 ps (`axi_clk`) at SS, `make clock-check` | 307.7 ps (`clk`), 294.2 ps (`axi_clk`) at SS |
+| skew | 80 ps at most | 44.9 ps (`clk`), 20.2 ps (`axi_clk`) at SS, `make clock-check` | 42.3 ps (`clk`), 13.1 ps (`axi_clk`) at SS |
+| port registers | within 47 ps of the mean | 15.9 ps | 12.0 ps |
+| latency, throughput | 7 cycles, 1,000 per 1,000 cycles | 7, 1,000 (bench) | same netlist |
+| lanes and size | 16 lanes, about 50,000 cells | 16 lanes, 48,336 cells synthesized, 58,020 placed | 57,731 placed |
+| Vt mix | SLVT 35% of cells at most | 9.91%, `make vt-check` | 10.58% |
+| outline | width 1.6 x height; 42% (A0), 48% (B0) | 308.016 x 192.510 um, 42.04% at start | 269.676 x 192.510 um, 48.07% at start |
+| die area | 59,297 um2 (A0), 51,916 um2 (B0) | 59,296 um2 | 51,915 um2 |
+| B0 pins | north, west, south unmoved | | 1,206 of 1,206 kept against A0, `make pin-compare` |
+| layers | M1 to M7 signal, M8 and M9 power | `routing` passes; power takes at most 4.87% of M3 to M7 | `routing` passes; **power takes 5.10% of M5 (open)** |
+| static IR drop | 2% per rail | 1.57% VDD, 1.75% VSS (12.2 mV) | 1.63% VDD, 1.74% VSS |
+| DRC, LVS | clean | both pass | both pass |
+| scan | 8 chains within 10% | 845 or 846 flops a chain, 16 lockup latches, `make floorplan-check` | A0's chains |
+| scan shift | every chain shifts | 175,896 comparisons, no mismatch, `make scan-sim` | 175,896 comparisons, no mismatch |
+| control outputs after reset | none unknown | none, inputs at 0 and at X, `make xprop` | same RTL |
+| coverage, mutants | 90% lines and branches; 26/30, 14/20 | 99.30%, 98.55%; 100%, 95% | same RTL |
+| equivalence, RTL match | proved | `equiv` and `rtl` pass | pass; `frozen` holds ports, logic and pin order to A0 |
+| power on the workload | reported | 139.6 mW at TT, 99.6 mW in the macros (estimate) | 140.1 mW at TT (estimate) |
+| sign-off | SIGNOFF PASS in both outlines | SIGNOFF PASS | SIGNOFF PASS, own floorplan check fails |
+
+Paths through the SRAM macros, the drop and the power rest on typical-only SRAM views and are estimates.
 
 ## Status
 
 Closed:
-- Specification, interface and review table (`doc/`), Python reference model (`model/`).
-- Full RTL at 16 lanes (`rtl/`), frozen, with the project's own models of the three macro types (`tb/models/`).
+- Specification, interface, review table and integration notes (`doc/`), Python reference model (`model/`).
+- RTL at 16 lanes (`rtl/`), frozen at 3f86b7b and changed twice since for timing reports: the register block
+  copies each AXI request before decoding it, and the pattern table's read piece is registered beside the
+  towers. Own models of the three macro types (`tb/models/`).
 - Testbench of ten runs (`tb/`), all passing, with coverage and mutants above the sign-off bars.
 - Constraints for the `func` and `shift` modes (`constraints/`).
-- The A0 flow from synthesis to GDS: floorplan, power grid, scan insertion and stitching, placement, clock
-  tree, routing, fill and the GDS merge. Timing, clocks, electrical, routing, LVS, equivalence and power pass.
-- Own checks: floorplan and scan, scan shift, four-state reset, Vt mix and utilisation, clock insertion.
+- The flow from synthesis to GDS for both outlines, with fixed dies, and the hand-off views (`make handoff`):
+  abstract, timing models at SS, TT and FF, pin order (committed under `views/`), netlists, SPEF, SDC, GDS.
+- A0 sign-off and own checks (s06). Power grid in two changes (s03, s04), hold repair by cause (h01).
 
-The design is flat, so sign-off's own timing is the flat timing, and no separate flat analysis is needed.
+Open:
+- B0: power takes 5.10% of the M5 tracks in B0's core, against 5% (`signoff/pending`, run s07). The M7 straps along the table row's halo edges run the full core height; ending them at the table row's band is the next attempt.
+- Release 1.0: `signoff run --release` on both configurations has not been run.
+- Bench cases for review rows R3-1 (a read accepted with a write) and R3-3 (resets during a table read), and the
+  stale scan comments of row R3-4 ([design review](doc/design_review.rst)).
 
-Open (`signoff/pending`):
-- Static IR drop on both rails: 3.41% and 3.92% after one grid change, against 2%.
-- `runs/signoff.csv`, recorded by the first whole run without those faults.
-- Gated clock nets that cross tile edges, which the plan's review asked to avoid.
-- Placed WNS at SS is -71.3 ps since the grid change, on the AXI handshake's read-data decode
-  (`u_axi.req_write` to `u_regs.ack_rdata`), against -47 ps at that stage; it was -3.45 ps on the earlier grid,
-  and the routed setup slack is +2.1 ps. Registering the request ahead of the decode is the planned fix.
-- B0 routing and sign-off, the hand-off views (LEF, Liberty, SPEF, SDC) and the release.
+`signoff/pending` holds the B0 row above.
 
 ## Running
 
@@ -80,18 +76,19 @@ The test command, which CI runs from a clean clone, is:
 
 It runs the model's tests, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, the flow
 through placement with its stage checks, the early sign-off on the placed layout, the floorplan and scan check,
-and equivalence of the placed netlist to the RTL. `make signoff` builds A0 to GDS and runs the whole sign-off
-and the own checks. Other targets: `synth`, `place`, `cts`, `route`, `final`, `gds`, `bench`, `equivalence`,
-`scan-sim`, `xprop`, `vt-check`, `clock-check`, `floorplan-check`, `pin-compare` (B0's pins against A0's),
-`layout-picture`, and `VARIANT=b0` for the B0 outline, whose `make signoff VARIANT=b0` also builds A0 to its
-final layout for the comparisons. `build/` may be a link to a scratch folder.
+and equivalence of the placed netlist to the RTL. `make signoff` builds A0 to GDS and its views and runs the
+whole sign-off and the own checks; `make signoff VARIANT=b0` does the same for B0, after A0's layout, against
+which B0 is frozen. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. Other targets: `synth`,
+`place`, `cts`, `route`, `final`, `gds`, `handoff`, `handoff-all`, `bench`, `equivalence`, `scan-sim`, `xprop`,
+`vt-check`, `clock-check`, `floorplan-check`, `pin-compare`, `worst-paths`, `layout-picture`. `build/` may be a
+link to a scratch folder.
 
 ## Tools
 
 The flow needs the machine's `signoff` command (the project's sign-off), the team's synthesis, layout,
 simulation and equivalence tools, Verilator, OpenROAD, KLayout, GNU make and Python 3, and the ASAP7 platform
-of OpenROAD-flow-scripts under `$FLOW_HOME`. [tools/README.rst](tools/README.rst) names the tool for each step
-and their versions.
+of OpenROAD-flow-scripts under `$FLOW_HOME`. [tools/README.rst](tools/README.rst) names the tool for each step,
+their versions, and the layout hooks that hold the router's own commands.
 
 ## Layout of the repository
 
@@ -101,10 +98,11 @@ and their versions.
 | `tb/` | testbench, its reference model, macro models |
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing and GDS scripts and settings |
-| `scripts/` | own checks, supply bumps and the layout picture |
-| `tools/` | tool-specific make include, synthesis script, equivalence job |
-| `signoff/` | locked limits, the sign-off configuration and the pending list |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table and run records |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, GDS and hand-off scripts and settings |
+| `scripts/` | own checks, pin comparison, supply bumps, drop breakdown, worst paths and the layout picture |
+| `tools/` | tool-specific make include, synthesis script, layout hooks, equivalence job |
+| `signoff/` | locked limits, the sign-off configurations of A0 and B0, feed points and the pending list |
+| `views/` | committed hand-off views of A0 and B0 |
+| `doc/` | specification, interface, design review, integration notes, layout pictures |
+| `runs/` | run table, run records and the recorded sign-off figures |
 | `tests/` | own check benches and their bad inputs |
