@@ -166,6 +166,15 @@ the clock tree.
      - 0
      - 0 (deck)
      - 8,262
+   * - `p07`_
+     - f722cf1
+     - placement
+     - -41.5
+     - -365.5
+     - n/a
+     - 0
+     - n/a
+     - 8,123
 
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
@@ -182,3 +191,4 @@ the clock tree.
 .. _s05: s05_second_signoff.rst
 .. _s06: s06_a0_closing.rst
 .. _s07: s07_b0_closing.rst
+.. _p07: p07_read_paths.rst
