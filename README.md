@@ -61,7 +61,9 @@ Closed:
 - A0 sign-off and own checks (s06). Power grid in two changes (s03, s04), hold repair by cause (h01).
 
 Open:
-- B0: power takes 5.10% of the M5 tracks in B0's core, against 5% (`signoff/pending`, run s07). The M7 straps along the table row's halo edges run the full core height; ending them at the table row's band is the next attempt.
+- B0: power takes 5.10% of the M5 tracks in B0's core, against 5% (`signoff/pending`, run s07). The M7 straps
+  along the table row's halo edges run the full core height; ending them at the table row's band is the next
+  attempt.
 - Release 1.0: `signoff run --release` on both configurations has not been run.
 - Bench cases for review rows R3-1 (a read accepted with a write) and R3-3 (resets during a table read), and the
   stale scan comments of row R3-4 ([design review](doc/design_review.rst)).
