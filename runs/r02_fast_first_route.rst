@@ -45,4 +45,6 @@ Not judged here
 The sign-off drop (``ir``) can't judge a placed layout: run with ``--only grid,ir`` on the placed DEF of this
 layout, ``grid`` passed and ``ir`` failed with ``extraction found no routed net``, because sign-off extracts the
 routed wires for the power it drops. The drop was therefore judged on this routed layout instead, which failed on
-VSS and led to r04.
+VSS and led to r04. The run was repeated with sign-off 1.6d on the placed DEF of the closing layout (s11):
+``grid`` passed 7 of 7 items and ``ir`` stopped with the same error, so a placed screen of the drop is still not
+available from sign-off.
