@@ -27,3 +27,18 @@ EQUIV_DROP_PORTS_SCRIPT = tools/eqcheck/drop_ports.py
 EQUIV_DROP_PORTS = python3 $(EQUIV_DROP_PORTS_SCRIPT) --top $(DESIGN)
 # Prints the proof's verdict line from its log; only exit 0 of the run counts as a pass.
 EQUIV_VERDICT = grep -o 'Verdict: [A-Z-]*'
+
+# CHANGED POINTS OF AN ECO
+# The released and the patched synthesis are compared register by register. The points search ends
+# with exit 2 and lists every point that differs, which the script writes out one a line.
+# $(call eco_points,REAL_FOLDER,RELEASED_NETLIST,PATCHED_NETLIST,LIST)
+ECO_POINTS_JOB = tools/eqcheck/eco_points.yaml
+ECO_POINTS_SCRIPT = tools/eqcheck/changed_points.py
+define eco_points
+@rm -rf $(1) && mkdir -p $(1)/in
+@cp $(2) $(1)/in/released.v
+@cp $(3) $(1)/in/patched.v
+@{ cat $(ECO_POINTS_JOB); echo "liberty_files: [$(EQUIV_LIBERTY)]"; } > $(1)/job.yaml
+@cd $(1) && $(EQUIV_RUN) > points.log 2>&1; test $$? -eq 2 || { tail -5 $(1)/points.log; exit 1; }
+python3 -B $(ECO_POINTS_SCRIPT) --report $(1)/report.json --out $(4)
+endef
