@@ -572,11 +572,12 @@ Address map
    * - 0x0000
      - ID
      - RO
-     - 0x47465501
+     - 0x47465501 (release 1.1), 0x47465502 (B0 after ECO 1)
    * - 0x0004
      - STATUS
-     - RO
-     - ``[4:0]`` lane count (16), ``[15:8]`` table time-outs since ``rst_n``, saturating at 255, other bits 0
+     - RO (release 1.1), RW (B0 after ECO 1)
+     - ``[4:0]`` lane count (16), ``[15:8]`` table time-outs since ``rst_n`` or the last clear, saturating at 255,
+       other bits 0
    * - 0x0100 + 4p (p = 0 to 7)
      - POLY p
      - RW
@@ -595,6 +596,9 @@ Address map
 The POLY registers are 0 after ``rst_n``. The profile and pattern tables are undefined after power-up and keep
 their contents through both resets.
 
+Release 1.1 is the function of A0 and the fast grade. B0 after ECO 1 differs from it only in the ID value and in
+the STATUS write below, and every other rule of this document holds for both.
+
 SLVERR
 ------
 
@@ -607,12 +611,25 @@ SLVERR
    * - read or write of an address outside the map (0x0008 to 0x00FF, 0x0120 to 0x0FFF, 0x3000 to 0x3FFF, 0x8000
        to 0xFFFF)
      - SLVERR, no effect, read data 0
-   * - write to ID or STATUS
+   * - write to ID
+     - SLVERR, no effect
+   * - write to STATUS, release 1.1
      - SLVERR, no effect
    * - table commit or table read that finds no free cycle within 64 core cycles
      - SLVERR, the table unchanged, read data 0, time-out counter incremented
    * - transfer in flight at an ``axi_clk`` edge at which the AXI side sees the core in reset
      - SLVERR, read data 0, effect as given under Resets and never twice
+
+STATUS write (B0 after ECO 1)
+-----------------------------
+
+A write to STATUS is a register access and is answered OKAY. With ``s_axi_wstrb[1]`` = 1 it sets the time-out
+count (``[15:8]``) to 0, whatever the data. With ``s_axi_wstrb[1]`` = 0 it changes nothing, whatever the other
+strobes. The lane count and the other bits are read-only.
+
+The clear takes effect at one ``clk`` edge ``E`` between the write's acceptance and its B response, as a POLY write
+does. A STATUS read that starts after the B response returns 0 in ``[15:8]`` unless a table access has timed out
+since. The count goes on counting from 0, and it saturates at 255 as before.
 
 Staging
 -------
@@ -696,6 +713,12 @@ Where requests meet
      - Cannot overlap, since one transaction is served at a time.
    * - time-out against operations
      - A time-out never delays, changes or drops an operation.
+   * - STATUS write against a time-out (B0 after ECO 1)
+     - A time-out raises the count one ``clk`` cycle after the access ends, before its SLVERR response, and the
+       clear of a STATUS write lands between that write's acceptance and its B response. One transaction is
+       served at a time, so the increment and the clear never fall on one edge, and a clear never loses a
+       time-out that was answered before the STATUS write started. A STATUS read returns the count with every
+       time-out answered before the read started, less those before the last clear.
 
 Resets
 ======
@@ -774,7 +797,9 @@ After a scan shift, both resets are applied and the tables are loaded again befo
   carried out at an edge at which ``rst_n`` is sampled 0, so the table word is wholly old or wholly new, and
   which one follows from the operations alone.
 - The POLY registers and the time-out counter are 0 after the reset unless a write was accepted after the last
-  seen edge. A read answered at or before edge ``t`` returns the value from before the reset.
+  seen edge. A read answered at or before edge ``t`` returns the value from before the reset. In B0 after ECO 1 a
+  STATUS write in flight at a seen edge ends with SLVERR and has no effect, and the count is 0 after the reset
+  in any case.
 - The ready outputs are registers on ``axi_clk``, so they can still be 1 at the first seen edge. In the cycle
   after every seen edge, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0.
 - When no response is waiting, a transfer presented in the ``axi_clk`` cycle that begins at the first edge at
@@ -789,7 +814,8 @@ After a scan shift, both resets are applied and the tables are loaded again befo
 - The core's half of the handshake follows at the next ``clk`` edge. A transfer in flight gets no response. A
   POLY write or a commit that the core carried out at or before the first edge at which ``axi_rst_n`` was
   sampled 0 has taken effect once, with the staging word from before that edge, and otherwise it never takes
-  effect. A waiting commit is carried out at the first ``clk`` edge from ``A+4`` at which its macro is free, so it
+  effect. In B0 after ECO 1 a STATUS write follows the same rule: its clear takes effect only if the core carried
+  it out at or before the first edge at which ``axi_rst_n`` is sampled 0. A waiting commit is carried out at the first ``clk`` edge from ``A+4`` at which its macro is free, so it
   takes effect only when that edge is at or before the first edge at which ``axi_rst_n`` is sampled 0. A table
   access waiting in the core is abandoned and is not counted as a time-out.
 - Operations, POLY registers, tables, contexts, stream states and the time-out counter are otherwise undisturbed.
@@ -830,6 +856,10 @@ Reset cases that the testbench covers
      - The commit succeeds with the pieces staged before the SLVERR.
    * - staged pieces, then ``axi_rst_n``, then the commit write alone
      - The committed word has 0 in every piece except the one just written.
+   * - B0 after ECO 1: a STATUS write in flight as ``rst_n`` starts, and as ``axi_rst_n`` starts, with its clear
+       falling at and before the first edge at which ``axi_rst_n`` is sampled 0
+     - SLVERR and no effect under ``rst_n``. Under ``axi_rst_n`` no response, and the count is 0 exactly when the
+       clear fell at or before that edge. A STATUS write and read in the first cycle after each reset complete.
 
 Test mode
 =========
