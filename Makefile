@@ -12,9 +12,11 @@ include tools/tools.mk
 all: place
 
 # DESIGN SOURCES
-# design.json lists the sources in their reading order.
-design = $(shell python3 -c "import json; value = json.load(open('design.json'))$(1); print(*value if isinstance(value, list) else [value] if value else [])")
-ifneq ($(wildcard design.json),)
+# design.json lists the sources in their reading order. The fast grade and each ECO have a description of
+# their own, an ECO's naming its patched copy of the sources.
+DESIGN_DESCRIPTION = $(if $(filter fast,$(GRADE))$(ECO),design_$(VARIANT).json,design.json)
+design = $(shell python3 -c "import json; value = json.load(open('$(DESIGN_DESCRIPTION)'))$(1); print(*value if isinstance(value, list) else [value] if value else [])")
+ifneq ($(wildcard $(DESIGN_DESCRIPTION)),)
 RTL_FILES := $(call design,['files'])
 RTL_INCLUDES := $(call design,['inc'])
 BENCH_TOP := $(call design,['bench']['top'])
@@ -64,9 +66,35 @@ endef
 
 FORCE:
 
+# ECO SOURCES
+# An ECO leaves the frozen RTL, model and bench as they are. Its patches, in eco/NAME, are applied in
+# order to a copy under the build folder, which the ECO's design description names.
+ECO_SOURCE = $(BUILD)_$(VARIANT)/source
+ECO_PATCHES = $(addprefix eco/$(ECO)/,rtl.patch model.patch bench.patch)
+ECO_ORIGINALS = $(wildcard rtl/*.sv tb/*.sv model/*.py)
+
+.PHONY: eco-source
+eco-source: $(if $(ECO),$(ECO_SOURCE)/applied)
+
+ifneq ($(ECO),)
+$(ECO_SOURCE)/inputs.sha256: $(ECO_ORIGINALS) $(ECO_PATCHES) FORCE
+	$(call write-stamp,$(ECO_PATCHES))
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
+	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $@
+	@cp --parents $(ECO_ORIGINALS) $(ECO_SOURCE)
+	@for patch in $(ECO_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(filter $(ECO_SOURCE)/%,$(RTL_FILES) $(BENCH_FILES)): $(ECO_SOURCE)/applied ;
+endif
+
 # SYNTHESIS
-# A0 and B0 share one netlist, and the fast grade has its own.
-SYNTH_BUILD = $(if $(filter fast,$(GRADE)),$(BUILD)_$(VARIANT),$(BUILD))
+# A0 and B0 share one netlist, and the fast grade and each ECO have their own.
+SYNTH_BUILD = $(if $(filter fast,$(GRADE))$(ECO),$(BUILD)_$(VARIANT),$(BUILD))
 SYNTH_DIR = $(SYNTH_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
 
@@ -123,11 +151,10 @@ lint:
 # RTL, such as a case in tests/cases, for a bench that must fail. That bench is built and run in a
 # folder of its own.
 BENCH_PATCH ?=
-BENCH_DIR = $(BUILD)/bench$(if $(BENCH_PATCH),_$(basename $(notdir $(BENCH_PATCH))))
+BENCH_DIR = $(BUILD)$(if $(ECO),_$(VARIANT))/bench$(if $(BENCH_PATCH),_$(basename $(notdir $(BENCH_PATCH))))
 BENCH_RTL = $(if $(BENCH_PATCH),$(addprefix $(BENCH_DIR)/,$(RTL_FILES)),$(RTL_FILES))
 BENCH_BINARY = $(BENCH_DIR)/obj/V$(BENCH_TOP)
 # The bench runs at the grade's period, which its design description gives.
-DESIGN_DESCRIPTION = $(if $(filter fast,$(GRADE)),design_$(VARIANT).json,design.json)
 BENCH_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('$(DESIGN_DESCRIPTION)'))['clocks'][0]['period_ns'])")
 
 $(BENCH_DIR)/inputs.sha256: design.json $(RTL_FILES) $(RTL_HEADERS) $(BENCH_FILES) $(MODELS) $(BENCH_PATCH) FORCE
@@ -151,7 +178,7 @@ bench: $(BENCH_BINARY)
 	    else \
 	        echo "FAIL  $$arguments  ($$log)"; failed=1; \
 	    fi; \
-	done < <(python3 -c "import json; print(*json.load(open('design.json'))['bench']['plusargs'], sep='\n')"); \
+	done < <(python3 -c "import json; print(*json.load(open('$(DESIGN_DESCRIPTION)'))['bench']['plusargs'], sep='\n')"); \
 	exit $$failed
 
 # RESET STATE
@@ -160,7 +187,7 @@ bench: $(BENCH_BINARY)
 # that reaches into the design, so it runs here. RESET_STATE_PATCH names a change to a copy of the RTL.
 .PHONY: reset-state
 RESET_STATE_PATCH ?=
-RESET_STATE_DIR = $(BUILD)/reset_state$(if $(RESET_STATE_PATCH),_$(basename $(notdir $(RESET_STATE_PATCH))))
+RESET_STATE_DIR = $(BUILD)$(if $(ECO),_$(VARIANT))/reset_state$(if $(RESET_STATE_PATCH),_$(basename $(notdir $(RESET_STATE_PATCH))))
 RESET_STATE_RTL = $(if $(RESET_STATE_PATCH),$(addprefix $(RESET_STATE_DIR)/,$(RTL_FILES)),$(RTL_FILES))
 
 reset-state: $(RTL_FILES) $(MODELS) tests/reset_state_tb.sv
@@ -180,8 +207,8 @@ reset-state: $(RTL_FILES) $(MODELS) tests/reset_state_tb.sv
 	fi
 
 # MODEL
-model:
-	python3 -m unittest discover -s model -p 'test_*.py'
+model: $(if $(ECO),$(ECO_SOURCE)/applied)
+	python3 -m unittest discover -s $(if $(ECO),$(ECO_SOURCE)/)model -p 'test_*.py'
 
 include flow/layout.mk
 include flow/handoff.mk
@@ -190,14 +217,16 @@ include flow/handoff.mk
 SIGNOFF_CONFIG = signoff/arras_gfu.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: ci function-check early-check early-check-fast
+.PHONY: ci function-check early-check early-check-fast eco-function-check
 
 # The checks of every landing: the bench on the RTL and the reset-state bench, the flow through placement with its own stage
 # checks, equivalence of the placed netlist to the RTL, the early sign-off on the placed layout and
-# the floorplan and scan check, and the early sign-off of the fast grade on its synthesized netlist.
+# the floorplan and scan check, the early sign-off of the fast grade on its synthesized netlist, and the
+# model and the bench of B0 after ECO 1 on its patched copy.
 ci: model function-check reset-state place early-check floorplan-check
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early-check-fast VARIANT=b0_fast
+	$(MAKE) model eco-function-check VARIANT=b0_eco1
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(THREADS)
@@ -207,6 +236,9 @@ early-check: $(PLACE_DIR)/place.def
 
 early-check-fast: $(SYNTH_NETLIST)
 	signoff run signoff/$(DESIGN)_b0_fast.toml --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early_fast -j $(THREADS)
+
+eco-function-check: eco-source
+	signoff run $(SIGNOFF_VARIANT_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/function_$(VARIANT) -j $(THREADS)
 
 # ============================================================================
 # OWN CHECKS
@@ -257,7 +289,7 @@ VT_CHECK_DEF ?= $(PLACE_DIR)/place.def
 
 vt-check: $(VT_CHECK_DEF) $(SYNTH_NETLIST)
 	python3 -B scripts/vt_mix.py --def $(VT_CHECK_DEF) --netlist $(SYNTH_NETLIST) --lef $(LAYOUT_LEFS) \
-	    --variant $(VARIANT)
+	    --variant $(CHECK_VARIANT)
 
 # WORST PATHS
 # The worst setup paths of each path group on the placed layout at SS, for comparing placements.

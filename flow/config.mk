@@ -5,10 +5,12 @@ export THREADS = 4
 export NUM_CORES = $(THREADS)
 
 # A0 keeps today's outline and B0 cedes an east strip to the load-store slot, both from one netlist.
-# The fast grade (b0_fast) is B0's outline and pins at 1.2 GHz, from a synthesis of its own.
+# The fast grade (b0_fast) is B0's outline and pins at 1.2 GHz, from a synthesis of its own. B0 after
+# ECO 1 (b0_eco1) is B0's routed layout changed by a script, from the patched RTL.
 export VARIANT ?= a0
 export OUTLINE = $(if $(filter a0,$(VARIANT)),a0,b0)
 GRADE = $(if $(filter b0_fast,$(VARIANT)),fast,base)
+ECO = $(patsubst b0_%,%,$(filter b0_eco%,$(VARIANT)))
 
 # CLOCK PERIOD AND PORT BUDGETS
 # In ps, read by the functional constraints. The fast grade keeps each budget's share of the cycle, as
@@ -107,6 +109,15 @@ export ROUTED_HOLD_MARGIN = $(routed_hold_margin_$(VARIANT))
 # ROUTING
 # The detailed router keeps four threads on any machine.
 export ROUTE_THREADS = 4
+
+# An ECO routes its changed nets on M2 to M5, below the clock trunks on M6 and M7, so that no new wire
+# meets a trunk's double spacing.
+export ECO_MAX_ROUTING_LAYER = M5
+
+# Free sites kept on either side of each cell that an ECO adds, and the net span in um above which a
+# new cell takes its x2 version.
+export ECO_CELL_PADDING = 2
+export ECO_LONG_NET = 50
 
 # FINISH
 # Plain fillers of each flavour close every row, so that each gap keeps its neighbours' implant. The

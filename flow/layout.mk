@@ -3,9 +3,12 @@
 # under $(BUILD)_b0_fast, one folder a stage, each with its database, DEF and log.
 VARIANT_SUFFIX = $(if $(filter a0,$(VARIANT)),,_$(VARIANT))
 LAYOUT_DIR = $(BUILD)$(VARIANT_SUFFIX)
-FLOORPLAN_DIR = $(LAYOUT_DIR)/floorplan
-SCAN_DIR = $(LAYOUT_DIR)/scan
-PLACE_DIR = $(LAYOUT_DIR)/place
+
+# An ECO keeps B0's floorplan, pins, scan chains and placement, and builds only its own final stage.
+STAGE_BASE = $(if $(ECO),$(BUILD)_b0,$(LAYOUT_DIR))
+FLOORPLAN_DIR = $(STAGE_BASE)/floorplan
+SCAN_DIR = $(STAGE_BASE)/scan
+PLACE_DIR = $(STAGE_BASE)/place
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # The cells fill about a fifth of the free rows. Targets from 0.40 to 0.65 were tried on the first netlist:
@@ -25,6 +28,7 @@ PLACED_NETLIST = $(PLACE_DIR)/place.v
 
 .PHONY: floorplan scan place floorplan-check pin-compare layout-picture
 
+ifeq ($(ECO),)
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 scan: $(SCAN_DIR)/scan.odb
 place: $(PLACE_DIR)/place.odb
@@ -71,17 +75,22 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	grep -E '^scan:|^worst slack|^tns|^Design area|GRT-0096|^Total ' $(PLACE_DIR)/place.log
 
 $(PLACE_DIR)/place.def $(PLACE_DIR)/place.v $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/place.odb
+endif
 
 # CHECKS
 # The placed pins of B0 and of the fast grade are also compared with their reference's. Both parts run,
-# and the target fails if either did.
-floorplan-check: $(PLACE_DIR)/place.def
-	@echo "floorplan-check: $(PLACE_DIR)/place.def"
+# and the target fails if either did. An ECO is checked on its routed layout, as B0's outline.
+CHECK_VARIANT = $(if $(ECO),b0,$(VARIANT))
+FLOORPLAN_CHECK_DEF = $(if $(ECO),$(FINAL_DIR)/final.def,$(PLACE_DIR)/place.def)
+
+floorplan-check: $(FLOORPLAN_CHECK_DEF)
+	@echo "floorplan-check: $(FLOORPLAN_CHECK_DEF)"
 	@failed=0; \
-	python3 -B scripts/check_floorplan.py --def $(PLACE_DIR)/place.def --netlist $(SYNTH_NETLIST) --top $(DESIGN) \
-	    --lef $(LAYOUT_LEFS) --config flow/config.mk --variant $(VARIANT) || failed=1; \
+	python3 -B scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --netlist $(SYNTH_NETLIST) --top $(DESIGN) \
+	    --lef $(LAYOUT_LEFS) --config flow/config.mk --variant $(CHECK_VARIANT) || failed=1; \
 	$(if $(filter-out a0,$(VARIANT)),$(MAKE) --no-print-directory pin-compare \
-	    PIN_COMPARE_REFERENCE=$(REFERENCE_LAYOUT_DIR)/place/place.def PIN_COMPARE_DEF=$(PLACE_DIR)/place.def || failed=1;) \
+	    PIN_COMPARE_REFERENCE=$(REFERENCE_LAYOUT_DIR)/$(if $(ECO),final/final.def,place/place.def) \
+	    PIN_COMPARE_DEF=$(FLOORPLAN_CHECK_DEF) || failed=1;) \
 	exit $$failed
 
 # PIN COMPARISON
@@ -90,8 +99,8 @@ floorplan-check: $(PLACE_DIR)/place.def
 fast_grade = $(filter b0_fast,$(VARIANT))
 REFERENCE_LAYOUT_DIR = $(BUILD)$(if $(fast_grade),_b0)
 PIN_COMPARE_REFERENCE ?= $(REFERENCE_LAYOUT_DIR)/final/final.def
-PIN_COMPARE_DEF ?= $(BUILD)$(if $(fast_grade),_b0_fast,_b0)/final/final.def
-pin_compare_names = $(if $(fast_grade),B0 B0_FAST,A0 B0)
+PIN_COMPARE_DEF ?= $(BUILD)$(if $(fast_grade),_b0_fast,$(if $(ECO),_$(VARIANT),_b0))/final/final.def
+pin_compare_names = $(if $(fast_grade),B0 B0_FAST,A0 B0$(if $(ECO),_$(ECO)))
 pin_compare_moved = $(if $(fast_grade),,--moved-edge east)
 
 pin-compare: $(PIN_COMPARE_REFERENCE) $(PIN_COMPARE_DEF) scripts/compare_pins.py
@@ -118,6 +127,7 @@ LAYOUT_SETTINGS = $(LAYOUT_DONT_USE) $(HOLD_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN
     $(GRADE_SETTINGS)
 STAGE_SUMMARY = grep -E '^(cts|cts_tree|global_route|global_route_repaired|route|final):|^Design area|^Total |^\[INFO LPN-0001\]'
 
+ifeq ($(ECO),)
 .PHONY: cts route final gds
 
 cts: $(CTS_DIR)/cts.odb
@@ -159,6 +169,9 @@ $(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha256
 	$(STAGE_SUMMARY) $(FINAL_DIR)/final.log
 
 $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v: $(FINAL_DIR)/final.odb
+else
+include flow/eco.mk
+endif
 
 # GDS
 # The routed DEF is streamed with the platform's layer map, and each standard cell takes its layout

@@ -1,0 +1,210 @@
+set stage $::env(ECO_DIR)
+file mkdir $stage
+set_thread_count $::env(THREADS)
+source flow/stage.tcl
+
+# LIBRARIES AND DESIGN
+read_libraries
+read_db $::env(ECO_BASE_DB)
+keep_logic
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set start_cells [llength [$block getInsts]]
+
+# FILL
+# The routed layout has filler in every free site, so none of the new cells could be placed. It goes
+# back after routing.
+remove_fillers
+set fill_removed [expr {$start_cells - [llength [$block getInsts]]}]
+puts "eco: $fill_removed filler cells removed"
+
+# NETLIST EDITS
+# Names come from the netlist, where the DEF's escaped brackets are plain.
+proc eco_find {kind name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set object [$block find$kind $candidate]
+        if {$object ne "NULL"} {
+            return $object
+        }
+    }
+    error "eco: no [string tolower $kind] $name"
+}
+
+proc eco_disconnect {instance pin} {
+    [[eco_find Inst $instance] findITerm $pin] disconnect
+}
+
+proc eco_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master} {
+    set library_master [[ord::get_db] findMaster $master]
+    if {$library_master eq "NULL"} {
+        error "eco: no master $master"
+    }
+    lappend ::eco_cells [odb::dbInst_create [ord::get_db_block] $library_master $name]
+}
+
+proc eco_connect {instance pin net} {
+    [[eco_find Inst $instance] findITerm $pin] connect [eco_find Net $net]
+}
+
+proc eco_remove {instance} {
+    odb::dbInst_destroy [eco_find Inst $instance]
+    incr ::eco_removed
+}
+
+proc eco_remove_net {net} {
+    odb::dbNet_destroy [eco_find Net $net]
+}
+
+set eco_cells {}
+set eco_removed 0
+source $::env(ECO_EDITS)
+global_connect
+puts "eco: [llength $eco_cells] cells added, $eco_removed cells removed"
+
+# PLACEMENT
+# Each new cell starts at the median of the cells that drive its inputs and, counted three times, the
+# cells that its output drives, so that it sits near the register it feeds. Cells are taken from the
+# registers backwards, so that a cell whose loads are new cells follows them.
+proc median {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+set eco_names {}
+foreach cell $eco_cells {
+    lappend eco_names [$cell getName]
+}
+
+set waiting [lreverse $eco_cells]
+while {[llength $waiting]} {
+    set next {}
+    foreach cell $waiting {
+        set xs {}
+        set ys {}
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set output [$iterm isOutputSignal]
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {$inst eq $cell || ![$inst isPlaced] || [$other isOutputSignal] == $output} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                foreach copy [expr {$output ? {1 2 3} : {1}}] {
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs]} {
+            $cell setLocation [median $xs] [median $ys]
+            $cell setPlacementStatus PLACED
+        } else {
+            lappend next $cell
+        }
+    }
+    if {[llength $next] == [llength $waiting]} {
+        error "eco: [llength $next] new cells connect to no placed cell"
+    }
+    set waiting $next
+}
+
+# DRIVE STRENGTH
+# The patched synthesis leaves long nets to be buffered in layout. A new cell whose output net spans more
+# than ECO_LONG_NET um from its target takes the x2 version of its function, which keeps the net's slew
+# under the limit without adding a cell. The table read data runs about 116 um from the profile macros to the register
+# block, and its x1 driver broke the slew limit there.
+set upsized 0
+set units [$block getDbUnitsPerMicron]
+foreach cell $eco_cells {
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    set master [[$cell getMaster] getName]
+    set stronger [[ord::get_db] findMaster [regsub {x1_ASAP7} $master {x2_ASAP7}]]
+    if {$span > $::env(ECO_LONG_NET) && $stronger ne "NULL" && [$stronger getName] ne $master} {
+        $cell swapMaster $stronger
+        incr upsized
+        puts [format "eco: %s from %s to %s for a net of %.1f um" [$cell getName] $master [$stronger getName] $span]
+    }
+}
+puts "eco: $upsized new cells take a stronger drive"
+
+# The medians lie among the register block's cells, under M2 wires that the routed layout keeps. A cell
+# placed there without regard to them left the router with spacing faults between its own input nets,
+# so each one moves to the nearby free sites where the fewest M2 tracks over it are taken, with free
+# sites kept on either side.
+write_def $stage/targets.def
+set site_command [list python3 -B scripts/eco_sites.py --def $stage/targets.def \
+    --lef $::env(TECH_LEF) {*}$::env(CELL_LEFS) --prefix $::env(ECO) --nets $::env(ECO_NETS) \
+    --padding $::env(ECO_CELL_PADDING) --out $stage/sites.tcl]
+puts [exec {*}$site_command 2>@1]
+
+proc eco_site {name x y orient} {
+    set cell [eco_find Inst $name]
+    $cell setOrient [dict get {N R0 FS MX S R180 FN MY} $orient]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+}
+source $stage/sites.tcl
+set_placement_padding -instances [get_cells $eco_names] -left $::env(ECO_CELL_PADDING) -right $::env(ECO_CELL_PADDING)
+
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_names [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0.0
+foreach cell $eco_cells {
+    lassign [$cell getLocation] x y
+    puts [format "eco: placed %s %s at %.3f %.3f um" [$cell getName] [[$cell getMaster] getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# WIRES OF THE CHANGED NETS
+# Every net whose pins changed loses its wiring and is routed again. Every other net keeps its wires.
+set changed_nets [split [string trim [read [open $::env(ECO_NETS)]]] "\n"]
+set unwired 0
+foreach name $changed_nets {
+    set net [eco_find Net $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+puts "eco: [llength $changed_nets] nets to route, $unwired of them had wires"
+
+# RESULTS
+write_db $stage/eco.odb
+write_def $stage/eco.def
+set flavour [lindex $::env(VT_FLAVOURS) 0]
+write_verilog -remove_cells [list TAPCELL_ASAP7_75t_$flavour {*}$::env(FILL_CELLS)] $stage/eco.v

@@ -1,0 +1,252 @@
+set scratch $::env(ECO_SCRATCH)
+file mkdir $scratch
+set_thread_count $::env(THREADS)
+
+# LIBRARIES AND DESIGN
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(ECO_DEF_IN)
+set block [ord::get_db_block]
+
+# NETS TO ROUTE
+set stream [open $::env(ECO_NETS)]
+set lines [split [read $stream] \n]
+close $stream
+set names {}
+foreach line $lines {
+    if {[string trim $line] ne ""} {
+        lappend names [string trim $line]
+    }
+}
+set names [lsort -unique $names]
+set routed_nets {}
+set dropped 0
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco_route: net $name of $::env(ECO_NETS) is not in the design"
+    }
+    if {[$net isSpecial]} {
+        error "eco_route: net $name is a special net"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+    }
+    dict set routed_nets $net 1
+}
+puts "eco_route: [dict size $routed_nets] nets to route, $dropped of them had wiring, which is dropped"
+
+# SHAPES
+# As {layer x1 y1 x2 y2} or {via x y}
+proc wire_shapes {wire} {
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    set shapes {}
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lappend shapes [list $via {*}[$shape getViaXY]]
+        } else {
+            set box [$shape getBox]
+            lappend shapes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    rename $iterator ""
+    rename $shape ""
+    return $shapes
+}
+
+proc special_shapes {net} {
+    set shapes {}
+    foreach special_wire [$net getSWires] {
+        foreach box [$special_wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                lappend shapes [list $via {*}[$box getViaXY]]
+            } else {
+                lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+# LAYERS
+# The flow's layers, as flow/config.mk sets them, where the caller does not export them. The changed
+# nets stay below the clock trunks' layers.
+foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 CLOCK_TRUNK_LAYERS M6-M7} {
+    if {![info exists ::env($name)]} {
+        set ::env($name) $value
+    }
+}
+set top_layer $::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(ECO_MAX_ROUTING_LAYER)]} {
+    set top_layer $::env(ECO_MAX_ROUTING_LAYER)
+}
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+
+# TRUNK SPACING
+# The router keeps a non-default rule's spacing only around the nets that it routes, not around special
+# wiring. Each held trunk shape under the rule (tapers are not) on a layer that the changed nets may use
+# gets a blockage, grown by what the rule adds to the layer's spacing, for the time of the routing.
+set blockages {}
+set trunk_nets 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL" || [dict exists $routed_nets $net]} {
+        continue
+    }
+    incr trunk_nets
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        set tapered [expr {[$path cget -rule] eq "NULL"}]
+        while {[$paths getNextShape $path_shape]} {
+            if {$tapered} {
+                continue
+            }
+            set shape [$path_shape cget -shape]
+            set boxes {}
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                foreach box [$via getBoxes] {
+                    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                }
+            } else {
+                set box [$shape getBox]
+                lappend boxes [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            foreach box $boxes {
+                lassign $box layer x1 y1 x2 y2
+                set layer_rule [$rule getLayerRule $layer]
+                if {$layer_rule eq "NULL" || [$layer getRoutingLevel] > $top_level} {
+                    continue
+                }
+                set grow [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+                if {$grow > 0} {
+                    lappend blockages [odb::dbObstruction_create $block $layer \
+                        [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+                }
+            }
+        }
+    }
+}
+puts "eco_route: $trunk_nets held nets under a non-default rule, kept clear by [llength $blockages] blockages"
+
+# HELD NETS
+# Every other wired net becomes special, with its shapes as special boxes, because the router moves
+# regular wires whatever their type. Each regular wire is detached, to be attached again after routing,
+# and its shapes are kept, since a detached wire can't be read.
+set held {}
+set held_shapes 0
+set unwired {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed_nets $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unwired [$net getName]
+        }
+        continue
+    }
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    set shapes [wire_shapes $wire]
+    foreach shape $shapes {
+        odb::dbSBox_create $special_wire {*}$shape NONE
+        incr held_shapes
+    }
+    $wire detach
+    $net setSpecial
+    dict set held $net [list $wire $shapes]
+}
+if {[llength $unwired]} {
+    error "eco_route: [llength $unwired] nets outside the list have no wiring, such as [lrange $unwired 0 4]"
+}
+puts "eco_route: [dict size $held] nets held as special wiring, $held_shapes shapes"
+
+# ROUTE
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $::env(CLOCK_TRUNK_LAYERS)
+set cell_count [llength [$block getInsts]]
+set_nets_to_route $names
+global_route -congestion_report_file $scratch/congestion.rpt
+detailed_route -output_drc $scratch/drc.rpt -verbose 1
+
+# The router's count includes each trunk shape against its own blockage, so only its markers on a
+# routed net count here.
+set all_violations [detailed_route_num_drvs]
+set violations $all_violations
+set category [$block findMarkerCategory DRC]
+if {$category ne "NULL"} {
+    set violations 0
+    foreach marker [$category getAllMarkers] {
+        foreach source [$marker getSources] {
+            if {[dict exists $routed_nets $source]} {
+                incr violations
+                break
+            }
+        }
+    }
+}
+puts "eco_route: $violations router violations on the routed nets, $all_violations with the blockages"
+
+# HELD NETS BACK
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+set moved {}
+dict for {net kept} $held {
+    lassign $kept wire shapes
+    if {[special_shapes $net] ne $shapes} {
+        lappend moved [$net getName]
+    }
+    foreach special_wire [$net getSWires] {
+        odb::dbSWire_destroy $special_wire
+    }
+    $net clearSpecial
+    $wire attach $net
+}
+puts "eco_route: [llength $moved] held nets changed during routing"
+
+# CHECKS
+set added_cells [expr {[llength [$block getInsts]] - $cell_count}]
+drt::check_drc -output_file $scratch/drc_check.rpt -marker_name eco_check
+set markers [[$block findMarkerCategory eco_check] getMarkerCount]
+set routed [design_is_routed -verbose]
+set units [$block getDbUnitsPerMicron]
+set wired 0
+set length 0
+dict for {net flag} $routed_nets {
+    if {[$net getWire] ne "NULL"} {
+        incr wired
+        set length [expr {$length + [[$net getWire] getLength]}]
+    }
+}
+puts [format "eco_route: %d of %d nets routed, %.1f um of wire" $wired [dict size $routed_nets] \
+    [expr {double($length) / $units}]]
+puts "eco_route: $markers rule violations on the whole layout, every pin reached: [expr {$routed ? "yes" : "no"}]"
+write_def $scratch/scratch.def
+
+# The DEF is written first, so that a failed route can be looked at.
+if {$violations || $markers || !$routed || [llength $moved] || $added_cells} {
+    error "eco_route: routing failed ($violations router violations, $markers rule violations,\
+        [expr {$routed ? "no" : "some"}] pins unreached, [llength $moved] held nets changed, $added_cells cells added)"
+}
