@@ -97,3 +97,17 @@ $(ECO_DIR)/slack.txt: $(FINAL_DIR)/final.odb flow/eco_slack.tcl
 	  join <(sort $(ECO_DIR)/slack_before.txt) <(sort $(ECO_DIR)/slack_after.txt) | awk '{print $$1, $$2, $$4, $$3, $$5}'; } > $@
 	awk 'NR > 1 { if (s == "" || $$3 < s) s = $$3; if (h == "" || $$5 < h) h = $$5 } \
 	    END { printf "eco-slack: %d endpoints, worst setup after %.1f ps, worst hold after %.1f ps\n", NR - 1, s, h }' $@
+
+# PICTURE OF THE CHANGED AREA
+# The highlights need OpenROAD's viewer, which draws without a display here.
+.PHONY: eco-picture
+ECO_PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(or $(OPENROAD_GUI),openroad) -gui -no_init -exit
+
+eco-picture: doc/layout_$(VARIANT)_area.png
+
+doc/layout_$(VARIANT)_area.png: $(FINAL_DIR)/final.def $(ECO_DIR)/nets.txt scripts/eco_picture.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(FINAL_DIR)/final.def \
+	PICTURE_CELLS='$(ECO)_cell_*' PICTURE_NEW_NETS='$(ECO)_net_*' PICTURE_NETS=$(ECO_DIR)/nets.txt PICTURE_PNG=$@ \
+	PICTURE_WIDTH=640 $(ECO_PICTURE_RUN) scripts/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	grep '^eco-picture:' $(ECO_DIR)/picture.log

@@ -17,7 +17,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # FILL
+# The supply rules live in the database, not in the DEF, so they are given again for the new filler.
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 

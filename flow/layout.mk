@@ -81,7 +81,7 @@ endif
 # The placed pins of B0 and of the fast grade are also compared with their reference's. Both parts run,
 # and the target fails if either did. An ECO is checked on its routed layout, as B0's outline.
 CHECK_VARIANT = $(if $(ECO),b0,$(VARIANT))
-FLOORPLAN_CHECK_DEF = $(if $(ECO),$(FINAL_DIR)/final.def,$(PLACE_DIR)/place.def)
+FLOORPLAN_CHECK_DEF = $(if $(ECO),$(LAYOUT_DIR)/final/final.def,$(PLACE_DIR)/place.def)
 
 floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	@echo "floorplan-check: $(FLOORPLAN_CHECK_DEF)"

@@ -157,8 +157,11 @@ def read_def(path):
         name = statement.split()[1]
         connections = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", statement.split(" + ")[0])
         design["nets"][name] = [(instance, pin) for instance, pin in connections]
-        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", statement):
-            design["net_layers"].add(layer)
+        # A path of one point only lands a via on its layer, as routed nets do on M1 at the pins.
+        for path in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
+            layer = path.split()[0]
+            if len(re.findall(r"\(", path.split("VIA")[0])) >= 2 or "RECT" in path:
+                design["net_layers"].add(layer)
 
     design["vias"] = read_vias(statements(text, "VIAS"), units)
     design["special"] = statements(text, "SPECIALNETS")

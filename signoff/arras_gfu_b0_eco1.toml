@@ -56,10 +56,10 @@ to_ns = "workload_end_ns"
 
 # FROZEN AGAINST B0
 # ECO 1 is a change of B0's routed layout, so everything but the patch stays where B0's final layout has
-# it. The excepted cells are, first, the gates of the old cones of u_regs.ack_rdata[0], ack_rdata[1],
-# ack_error and timeouts[7:0] that the patch leaves without loads (the ECO script's list, in its order),
-# and second, the filler, which is all taken out so that the new cells can be placed and is put back
-# after routing, so that the fill at the new cells' sites is gone.
+# it. The excepted cells are the gates of the old cones of u_regs.ack_rdata[0], ack_rdata[1], ack_error
+# and timeouts[7:0] that the patch leaves without loads (the ECO script's list, in its order). The filler,
+# which is all taken out so that the new cells can be placed and is put back after routing, needs no
+# entry: the placement check does not count filler.
 [frozen]
 start = "build/arras_gfu_b0/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -70,7 +70,6 @@ except = [
     "_080888_", "_073932_", "_073931_", "_065908_", "_065907_", "rebuffer6850", "_065906_", "_065905_",
     "_080887_", "_080886_", "_080885_", "_065900_", "_073930_", "_074190_", "_065904_", "_065903_",
     "rebuffer4455", "_065902_", "_065901_",
-    "FILLER_*",
 ]
 reason = "ECO 1 changes B0's routed layout in place: ports, pins, pin order, outline, the placement of every cell that stays and the clock tree are B0's, and only the patch's cells are added and its dead gates removed"
 
