@@ -8,7 +8,8 @@ row below was shown with its failing case, and the specification carries the fix
 first review, R2-1 to R2-3 from the second, and SP-1 to SP-3 were found while the specification was written.
 Rows R3-1 to R3-4 come from a third review, of the changes made after RTL freeze: the request copy in the register
 block, the registered read piece of the pattern table, and the scan pins' budget against ``axi_clk``. Rows FG-1
-to FG-4 come from the review of the fast grade's plan and stand in a table of their own below.
+to FG-4 come from the review of the fast grade's plan, and rows ECO-1 to ECO-5 from the review of ECO 1 on B0, each
+in a table of its own below.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +229,74 @@ These rows come from the review of the fast grade, B0 closed again at 1.2 GHz, b
      - ``--only grid,ir`` on the routed layouts of r02 and r04 with the drop split by layer before and after
        (r04), and ``ir`` in s11. The same run on the placed layout can't judge the drop, because sign-off
        extracts routed wires for it (r02).
+
+ECO 1 on B0
+===========
+
+These rows come from the review of ECO 1, the STATUS write added to B0's routed layout. The review worked cases
+through the ECO's description, the released interface notes, register block and AXI slave, and B0's sign-off
+configuration. The function held, since the clear is taken from the core side's copy of the request and the
+count's increment after a time-out can't share an edge with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ECO-1
+     - B0's final database has filler in every free site, because the finishing stage fills before writing it. The
+       ECO places its new cells with every start cell locked, so no site is free and none of them can be
+       legalized.
+     - serious
+     - All filler is removed before the edits and put back after routing. The ECO's ``[frozen]`` table excepts it,
+       with the reason.
+     - The ECO stage's log (716,328 filler cells removed, fill put back after routing, run e02), and ``frozen`` in
+       the ECO's whole run.
+   * - ECO-2
+     - A ``nets_rerouted`` goal set from the nets whose pins change fails on the first run, because the router
+       also moves neighbouring wires and clock trunks, whatever their wire type. A moved trunk shifts clock
+       arrivals far from ``u_regs``, and B0 has +5.8 ps of hold at FF in sign-off (s10). Sign-off's ``placement``
+       check does not see wires.
+     - serious
+     - Only the changed nets are routed. In a session from the DEF every other wired net is held as special
+       wiring, and the changed nets' wiring is spliced into the edited DEF. The goal counts the nets whose pins
+       changed (170), and hold at FF is judged on the whole design.
+     - The routing step's check, which found 0 of 61,390 held nets changed (run e02). The ``nets_rerouted`` goal
+       and whole-design hold at FF in the ECO's whole run.
+   * - ECO-3
+     - An assertion in the bench that a clear and an increment never meet would name signals inside the design,
+       which the bench may not do, and the gate-level runs have no such scope, so their build would fail.
+     - minor
+     - The assertion is an immediate assertion in the patched ``gfu_regs.sv``.
+     - The assertion, active in the patched bench's Verilator runs. ``+test=status_write`` issues clears right
+       after time-outs, with the STATUS write accepted at the next ``axi_clk`` edge after the SLVERR is taken.
+   * - ECO-4
+     - A STATUS write whose clear is carried out at the first ``clk`` edge at which ``axi_rst_n`` is sampled 0
+       gets no response, because the AXI side is reset there. The released interface notes named only POLY
+       writes and commits as effects that can land under ``axi_rst_n``, so the notes and the model would keep
+       the old count while the RTL gives 0.
+     - minor
+     - The STATUS write joins that rule. Its clear takes effect only if the core carried it out at or before the
+       first edge at which ``axi_rst_n`` is sampled 0.
+     - ``+test=status_write``, with the first edge at which ``axi_rst_n`` is sampled 0 at the edge that raises
+       the request to the core, at the clear's edge and after it, for resets of one and two ``axi_clk`` cycles,
+       and a STATUS read in the first cycle after each reset.
+   * - ECO-5
+     - B0's die-area goal stands only in B0's configuration, which the ECO's can't include. Its name, files,
+       views and ``[frozen]`` table against A0, which keeps the logic, would clash, and frozen logic would fail
+       on a functional change.
+     - minor
+     - The ECO's configuration carries the goal itself (``die_area_um2`` at most 51,916).
+     - ``goals`` in the ECO's whole run.
+
+The review also noted that the new hold paths run from the core side's gated copy of the request into the ungated
+count flops, not from the AXI side's request registers. They are timed with the rest, since hold at FF is judged
+on the whole design. In run e02 the flow's timing gives +8.0 ps of hold at FF over the whole design, against +8.1 ps
+on B0's final layout.
 
 Test weaknesses
 ===============

@@ -9,9 +9,10 @@ order, constraints and targets, and the chip places either one as a hard block w
 A0 and B0 are signed off, A0 by its closing run s09 and B0 by s10, with every own check passing, and both
 passed the release runs of release 1.0 (s09 and s10). The fast grade is B0 closed again at 1.2 GHz, a drop-in for
 B0 with its own sign-off level, signed off by its closing run s11 (section Fast grade). All three passed the
-release runs of release 1.1 (s12), and A0's and B0's figures there equal release 1.0's. Each figure below names the run in
-``runs/``, the make target or the view that gave it. Figures that rest on the typical-only SRAM models are marked
-as estimates, and what has not been measured is said to be so.
+release runs of release 1.1 (s12), and A0's and B0's figures there equal release 1.0's. B0 after ECO 1 is B0
+with a late change of its register block, not yet signed off (section B0 after ECO 1). Each figure below names the
+run in ``runs/``, the make target or the view that gave it. Figures that rest on the typical-only SRAM models are
+marked as estimates, and what has not been measured is said to be so.
 
 Outlines
 ========
@@ -823,8 +824,45 @@ committed abstract, timing models at SS, TT and FF and pin order are in ``views/
 but for its title line, and the pin order equals B0's. The timing models differ from B0's, so the chip's timing must use the
 grade's own.
 
+B0 after ECO 1
+==============
+
+B0 after ECO 1, ``arras_gfu_b0_eco1``, is B0 with a late change in its register block, in which a STATUS write
+clears the table time-out count. A0 and the fast grade keep release 1.1's function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - part
+     - ID (0x0000)
+     - STATUS (0x0004)
+   * - A0, the fast grade and B0 of release 1.1
+     - 0x47465501
+     - read-only, and a write ends with SLVERR
+   * - B0 after ECO 1
+     - 0x47465502
+     - a write is answered OKAY, and with ``s_axi_wstrb[1]`` at 1 it clears the time-out count (``[15:8]``)
+
+Software tells the parts apart by the ID's low byte, 0x01 for release 1.1 and 0x02 for B0 after ECO 1. The
+interface document gives the rules of the write in its section STATUS write (B0 after ECO 1).
+
+B0 after ECO 1 is a drop-in for B0:
+
+- The die is B0's, 269.676 x 192.510 um, with B0's pins, pin order and layers on every edge.
+- The clocks, port budgets, latency of 7 cycles and throughput of one operation a cycle are B0's.
+- The placement and clock tree are B0's apart from the patch, which adds 53 cells, removes 43 and routes 170 nets
+  again. Every other net keeps B0's wiring. The ``clk`` insertion at SS is 256.2 to 300.3 ps with 44.1 ps of
+  skew, as in B0's final layout (run e02, the flow's timing).
+
+``make eco VARIANT=b0_eco1`` builds the ECO's layout from B0's final layout. ``make handoff-views
+VARIANT=b0_eco1`` then builds its hand-off views and copies the abstract (``arras_gfu.lef``), the timing models at
+SS, TT and FF and the pin order into ``views/b0_eco1/``. The sign-off of B0 after ECO 1 has not been run yet.
+
 Not yet measured
 ================
 
 - The port slack of each edge, which sign-off met but did not record by edge.
 - Whether the timing models hold the block's uncertainty and derates.
+- The sign-off of B0 after ECO 1, whose layout has so far been checked only by the flow and the equivalence
+  check.

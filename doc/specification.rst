@@ -629,6 +629,175 @@ from variables of the environment (``CLOCK_PERIOD_PS``, ``NORTH_INPUT_PS``, ``NO
 ``WEST_INPUT_PS``, ``EAST_OUTPUT_PS``, ``SOUTH_BUDGET_PS``), which ``flow/config.mk`` sets for each grade and each
 sign-off configuration sets for its ``func`` mode.
 
+ECO 1 on B0
+-----------
+
+ECO 1 is a late functional change, made on B0's routed layout as released. Drivers read STATUS to watch table
+time-outs, and until now only ``rst_n`` cleared the count, which also abandons every operation in flight. In B0
+after ECO 1 a write to STATUS with ``s_axi_wstrb[1]`` set clears the count, and the ID reads 0x47465502 instead of
+0x47465501, so that software can tell the parts apart. A0 and the fast grade keep release 1.1's function and
+layouts. The interface document gives the rules in its section STATUS write (B0 after ECO 1), and how the write
+meets time-outs and resets in its sections Where requests meet and Resets.
+
+The frozen design is not touched. Its RTL, constraints and scripts stay as they are, so make still builds B0's
+database as released. The change is kept in ``eco/eco1`` as three patches, to ``gfu_regs.sv``, to the reference
+model and to the bench, and make applies them in order to a copy under the build folder (``make eco-source
+VARIANT=b0_eco1``). The ECO's design description, ``design_b0_eco1.json``, names that copy, so synthesis, the
+bench and the model's tests of the ECO all read the patched sources.
+
+B0 after ECO 1 is the level ``arras_gfu_b0_eco1``, configured by ``signoff/arras_gfu_b0_eco1.toml``.
+
+- It includes B0's locked limits and carries B0's die-area goal itself (at most 51,916 um2). B0's configuration
+  can't be included, because its ``[frozen]`` table against A0 and its files would clash with the ECO's own.
+- Its ``[frozen]`` table holds ports, pins, pin order, outline, placement and clock tree to B0's final layout. The
+  43 gates that the patch removes and the filler are excepted, with the reason.
+- Its goals on ``cells_added``, ``cells_removed`` and ``nets_rerouted`` give the patch's size, derived below.
+
+The count's clear and its increment never fall on one edge. A time-out raises the count one ``clk`` cycle after
+its access ends, before its SLVERR response, and a clear lands between the STATUS write's acceptance and its B
+response. Each thus falls inside its own transaction, and one transaction is served at a time. The RTL still gives
+the clear priority, and an immediate assertion in the patched ``gfu_regs.sv`` fails if both come at one edge. The
+assertion sits in the RTL because the bench may not look inside the design, and the gate-level runs have no such
+scope.
+
+ECO 1 stage
+-----------
+
+``make eco VARIANT=b0_eco1`` builds the ECO's layout from B0's final database in five steps:
+
+1. Changed registers. The patched RTL is synthesized with B0's synthesis settings. An equivalence points search
+   between the released synthesis and this one, with registers paired by name, lists 11 changed registers, all in
+   ``u_regs``: ``ack_rdata[0]``, ``ack_rdata[1]``, ``ack_error`` and ``timeouts[7:0]``. Nothing else differs. The
+   patched netlist also differs from the released one far from ``u_regs`` (in the stream unit's paths, and by 143
+   cells overall), so we take only the changed registers' cones from it.
+2. Cone copy (``scripts/eco_netlist.py``). Each changed register's new fan-in cone is copied into B0's routed
+   netlist, except where a net of the routed netlist already carries the same function. Two nets are compared by
+   simulating every input combination of their support, up to 20 inputs, and a net of the old cone is preferred
+   among equal ones. The gates of the old cones left without loads are removed. No flop is added.
+3. Placement (``flow/eco.tcl``, ``scripts/eco_sites.py``). B0's final database has filler in every free site, so
+   all of it is removed first. Each new cell starts at the median of the cells that drive its inputs and, counted
+   three times, the cells that its output drives. A new cell whose output net spans more than 50 um takes its x2
+   version. Each new cell then goes to the nearby free sites, within 8 um, where the fewest M2 tracks over it are
+   taken by held wires, with 2 free sites on either side. Every other cell is locked during legalization, so no
+   cell of B0 moves.
+4. Routing (``flow/eco_route.tcl``, ``scripts/eco_splice.py``). In a session from the DEF, every other wired net
+   becomes special wiring with its exact shapes, and temporary blockages keep the clock trunks' double spacing. The
+   changed nets are routed on M2 to M5, below the trunks on M6 and M7. Their wiring is spliced into the edited DEF,
+   whose other lines stay byte for byte, and the script checks that no held net changed.
+5. Finish (``flow/eco_finish.tcl``). The fill goes back, and the GDS and the hand-off views follow.
+
+Every net outside the patch keeps its wiring because the router, left to itself, also moves neighbouring wires and
+clock trunks, and B0 has little hold margin at FF. A moved trunk would shift clock arrivals far from ``u_regs``.
+
+The goals on the patch's size come from the cone copy of the patched synthesis, made before any layout run. The
+patch needs exactly these figures and the goals leave no margin, so any repair cell or any extra rerouted net
+shows as a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - goal
+     - max
+     - from
+   * - ``cells_added``
+     - 53
+     - cells of the new cones for which the routed netlist has no net of the same function (96 nets of the
+       patched synthesis had one)
+   * - ``cells_removed``
+     - 43
+     - gates of the old cones left without loads, two of them repair buffers
+   * - ``nets_rerouted``
+     - 170
+     - nets whose pins changed
+   * - ``die_area_um2``
+     - 51,916
+     - B0's goal, carried by the ECO's configuration
+
+The layout kept is that of run e02. Its timing is the flow's own, on extracted wires, and B0's final layout is
+timed the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - item
+     - run e02
+     - B0's final layout
+   * - cells added and removed
+     - 53 and 43
+     -
+   * - nets added and removed
+     - 53 and 43
+     -
+   * - new cells in their x2 version
+     - 3 (two AO332, one OA332)
+     -
+   * - filler removed and put back
+     - 716,328
+     -
+   * - nets routed
+     - 170 of 170, about 4,900 um
+     -
+   * - nets held as special wiring
+     - 61,390, none changed
+     -
+   * - router violations
+     - 0
+     -
+   * - wiring faults, rule and antenna violations after fill
+     - 0, 0 and 0
+     -
+   * - setup at SS
+     - +46.1 ps (``rst_n`` to ``u_regs.timeouts``)
+     - +65.4 ps on that group
+   * - hold at FF, whole design
+     - +8.0 ps
+     - +8.1 ps
+   * - slew, capacitance and fanout violations
+     - 0
+     -
+   * - ``clk`` insertion and skew at SS
+     - 256.2 to 300.3 ps, 44.1 ps
+     - the same
+
+The three x2 cells drive the table read data, whose nets run up to about 120 um from the profile macros to the
+register block. The equivalence check proved the ECO netlist equal to the patched RTL. Run e01 records the faults
+found on the way to this layout, and e02 the slack of every touched endpoint before and after.
+
+The first whole sign-off run (s13) counted 213 rerouted nets against the goal of 170. The derivation above counted
+the nets that the patch routes again and left out the 43 nets that it deletes with the dead gates, which sign-off
+counts as changed, since their pins changed too. The goal stays at 170 and the miss is listed as pending. Every
+other net keeps its wiring, which the routing step checks net by net.
+
+ECO 1 in metal only
+-------------------
+
+B0's base carries no spare cells, so ECO 1 changes the base layers, on an unmoved placement. A version that
+changed the metal layers alone would have needed spare gates for the 53 gates of the patch, of 20 types, placed in
+B0 beforehand. Of these, 51 would sit near the register block (x about 160 to 235 um, y about 100 to 115 um) and
+2 near the profile macros' read mux (x about 100 um). It would also have had to keep the old cones' 43 gates in
+place as dead logic, or tie them off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - gates of each type
+     - types
+   * - 9
+     - AO32x1
+   * - 7
+     - INVx1
+   * - 4
+     - AO332, OA332, NAND2x1
+   * - 3
+     - AND2x2, AO21x1, AO33x2, OR2x2
+   * - 2
+     - AO221x1, OR3x1
+   * - 1
+     - AND3x1, AOI21x1, NOR2x1, OA211x2, OA21x2, OA22x2, OA331x1, OR4x1, OR5x1
+
 Clock tree
 ==========
 
@@ -973,7 +1142,8 @@ from the interface document, independently of the RTL, and compares every result
 Sign-off covers the level ``arras_gfu``. ``signoff/arras_gfu.toml`` signs off A0 and ``signoff/arras_gfu_b0.toml``
 signs off B0, and both include the locked limits. The fast grade is the level ``arras_gfu_b0_fast``, signed off by
 ``signoff/arras_gfu_b0_fast.toml``, which includes its own locked limits and holds ports, pins, pin order and
-outline to B0's routed layout. The modes are ``func`` and ``shift``, with ``clk`` and
+outline to B0's routed layout. B0 after ECO 1 is the level ``arras_gfu_b0_eco1`` (section ECO 1 on B0), whose
+bench adds the run ``+test=status_write``. The modes are ``func`` and ``shift``, with ``clk`` and
 ``axi_clk`` in both, at the kit's SS, TT and FF corners. The project's own models of the three macro types are
 named there.
 
