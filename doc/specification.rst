@@ -749,7 +749,7 @@ timed the same way:
      - 0, 0 and 0
      -
    * - setup at SS
-     - +46.1 ps (``rst_n`` to ``u_regs.timeouts``)
+     - +46.1 ps (``rst_n`` to ``g_lane[11].u_lane.valid_p3``)
      - +65.4 ps on that group
    * - hold at FF, whole design
      - +8.0 ps

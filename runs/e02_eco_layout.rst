@@ -46,7 +46,7 @@ Timing
      - e02
    * - setup at SS, whole design
      - +62.0 ps
-     - +46.1 ps, ``rst_n`` to ``u_regs.timeouts``
+     - +46.1 ps, ``rst_n`` to ``g_lane[11].u_lane.valid_p3``
    * - ``rst_n`` paths at SS
      - +65.4 ps
      - +46.1 ps

@@ -301,6 +301,42 @@ not timed before the clock tree.
      - 0
      - 0 (deck)
      - 8,305
+   * - `e01`_ B0 ECO 1
+     - before eaad531
+     - route (14 router faults), then GDS
+     - -269.1
+     - -1,527
+     - +8.1
+     - n/a
+     - 14 (router)
+     - 8,283
+   * - `e02`_ B0 ECO 1
+     - 2aa23df
+     - GDS, flow
+     - +46.1
+     - 0
+     - +8.0
+     - n/a
+     - 0 (router)
+     - 8,283
+   * - `s13`_ B0 ECO 1
+     - f034827
+     - sign-off, FAIL (grid, frozen, goals, record)
+     - +51.0
+     - 0
+     - +5.8
+     - n/a
+     - 0 (deck)
+     - 8,283
+   * - `s14`_ B0 ECO 1 closing
+     - 2aa23df
+     - sign-off, OPEN (goals)
+     - +51.0
+     - 0
+     - +5.8
+     - n/a
+     - 0 (deck)
+     - 8,283
 
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
@@ -327,3 +363,7 @@ not timed before the clock tree.
 .. _r04: r04_fast_stream_grid.rst
 .. _s11: s11_fast_closing.rst
 .. _s12: s12_release_1_1.rst
+.. _e01: e01_eco_first_route.rst
+.. _e02: e02_eco_layout.rst
+.. _s13: s13_eco1_first_signoff.rst
+.. _s14: s14_eco1_closing.rst
