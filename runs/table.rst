@@ -337,6 +337,42 @@ not timed before the clock tree.
      - n/a
      - 0 (deck)
      - 8,283
+   * - `s15`_ release
+     - 9239008
+     - sign-off, PASS (release)
+     - +44.1
+     - 0
+     - +1.1
+     - n/a
+     - 0 (deck)
+     - 8,179
+   * - `s15`_ B0 release
+     - 9239008
+     - sign-off, PASS (release)
+     - +65.1
+     - 0
+     - +5.8
+     - n/a
+     - 0 (deck)
+     - 8,283 (8,282.8)
+   * - `s15`_ fast release
+     - 9239008
+     - sign-off, PASS (release)
+     - +25.8
+     - 0
+     - +4.8
+     - n/a
+     - 0 (deck)
+     - 8,305
+   * - `s15`_ B0 ECO 1 release
+     - 9239008
+     - sign-off, FAIL (goals, release)
+     - +51.0
+     - 0
+     - +5.8
+     - n/a
+     - 0 (deck)
+     - 8,283
 
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
@@ -367,3 +403,4 @@ not timed before the clock tree.
 .. _e02: e02_eco_layout.rst
 .. _s13: s13_eco1_first_signoff.rst
 .. _s14: s14_eco1_closing.rst
+.. _s15: s15_release_1_2.rst
