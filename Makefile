@@ -116,8 +116,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # The last netlist of the flow is proved against the RTL, with the scan ports left out of both and
 # the scan enable held low. The layout include may point EQUIV_NETLIST at a later netlist.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR = $(SYNTH_BUILD)/equivalence
-EQUIV_REAL = $(abspath $(shell readlink -f build))/$(notdir $(SYNTH_BUILD))/equivalence
+EQUIV_FOLDER ?= equivalence
+EQUIV_DIR = $(SYNTH_BUILD)/$(EQUIV_FOLDER)
+EQUIV_REAL = $(abspath $(shell readlink -f build))/$(notdir $(SYNTH_BUILD))/$(EQUIV_FOLDER)
 comma = ,
 EQUIV_LIBERTY = $(subst ' ','$(comma) ',$(strip $(patsubst %,'%',$(SS_LIBS))))
 

@@ -650,7 +650,8 @@ B0 after ECO 1 is the level ``arras_gfu_b0_eco1``, configured by ``signoff/arras
 - It includes B0's locked limits and carries B0's die-area goal itself (at most 51,916 um2). B0's configuration
   can't be included, because its ``[frozen]`` table against A0 and its files would clash with the ECO's own.
 - Its ``[frozen]`` table holds ports, pins, pin order, outline, placement and clock tree to B0's final layout. The
-  43 gates that the patch removes and the filler are excepted, with the reason.
+  patch removes and resizes no cell, so nothing is excepted. The filler needs no entry, since the placement check
+  does not count it.
 - Its goals on ``cells_added``, ``cells_removed`` and ``nets_rerouted`` give the patch's size, derived below.
 
 The count's clear and its increment never fall on one edge. A time-out raises the count one ``clk`` cycle after
@@ -670,10 +671,13 @@ ECO 1 stage
    ``u_regs``: ``ack_rdata[0]``, ``ack_rdata[1]``, ``ack_error`` and ``timeouts[7:0]``. Nothing else differs. The
    patched netlist also differs from the released one far from ``u_regs`` (in the stream unit's paths, and by 143
    cells overall), so we take only the changed registers' cones from it.
-2. Cone copy (``scripts/eco_netlist.py``). Each changed register's new fan-in cone is copied into B0's routed
-   netlist, except where a net of the routed netlist already carries the same function. Two nets are compared by
-   simulating every input combination of their support, up to 20 inputs, and a net of the old cone is preferred
-   among equal ones. The gates of the old cones left without loads are removed. No flop is added.
+2. Patch at the register inputs (``eco/eco1/patch.txt``, ``scripts/eco_netlist.py``). Every gate and net of
+   B0's old cones stays. A few new gates go between each changed register's old D net and its D pin, and take
+   the old D net and nets that the routed netlist already carries. The patch names these nets by their
+   function of the request and state registers, and the script finds each one by simulating every combination
+   of its registers. The script then checks that the set of patched registers is the set of changed ones, writes
+   the edited netlist, and the equivalence checker proves it equal to the patched RTL. A wrong patch stops the
+   stage there, before anything is placed.
 3. Placement (``flow/eco.tcl``, ``scripts/eco_sites.py``). B0's final database has filler in every free site, so
    all of it is removed first. Each new cell starts at the median of the cells that drive its inputs and, counted
    three times, the cells that its output drives. A new cell whose output net spans more than 50 um takes its x2
@@ -689,9 +693,33 @@ ECO 1 stage
 Every net outside the patch keeps its wiring because the router, left to itself, also moves neighbouring wires and
 clock trunks, and B0 has little hold margin at FF. A moved trunk would shift clock arrivals far from ``u_regs``.
 
-The goals on the patch's size come from the cone copy of the patched synthesis, made before any layout run. The
-patch needs exactly these figures and the goals leave no margin, so any repair cell or any extra rerouted net
-shows as a miss.
+The old D net already carries each register's reset and hold terms, so each patch only masks or forces it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - register
+     - new D
+     - cells
+   * - ``timeouts[i]``
+     - old D and not (REQUEST and STATUS and write and ``request_strobes[1]``)
+     - one OR4 of the four inverted terms, shared, and an AND2 for each of the 8 bits
+   * - ``ack_error``
+     - old D and (not STATUS or not write or a table state)
+     - one OA31
+   * - ``ack_rdata[0]``
+     - old D and (not ID or write or a table state)
+     - one OA31
+   * - ``ack_rdata[1]``
+     - old D or (ID and read and not a table state)
+     - one OR2
+
+The table states (TABLE, TABLE_DATA, TABLE_PIECE) load their own response, so the response terms leave them
+alone, and each new D equals the patched synthesis's D in every state, reachable or not. The terms are eight nets
+of the routed netlist: not REQUEST, the table states, write, not write, not ``request_strobes[1]``, not ID, not
+STATUS, and the ID read term of the read multiplexer. None of them is on the ``rst_n`` tree. We derive the goals
+from this patch before any layout run, counted as sign-off counts them:
 
 .. list-table::
    :header-rows: 1
@@ -701,18 +729,21 @@ shows as a miss.
      - max
      - from
    * - ``cells_added``
-     - 53
-     - cells of the new cones for which the routed netlist has no net of the same function (96 nets of the
-       patched synthesis had one)
+     - 12
+     - 8 AND2x2, 2 OA31x2, 1 OR4x1 and 1 OR2x2
    * - ``cells_removed``
-     - 43
-     - gates of the old cones left without loads, two of them repair buffers
+     - 0
+     - every old gate stays
    * - ``nets_rerouted``
-     - 170
-     - nets whose pins changed
+     - 31
+     - 12 new nets, the 11 old D nets (each loses its D pin and gains a new cell's input) and the 8 term nets
+       (each gains loads); no net is deleted
    * - ``die_area_um2``
      - 51,916
      - B0's goal, carried by the ECO's configuration
+
+The ECO script prints the same three counts (``build/arras_gfu_b0_eco1/eco/netlist.txt``). The goals leave no
+margin, so any repair cell or any extra rerouted net shows as a miss.
 
 The layout kept is that of run e02. Its timing is the flow's own, on extracted wires, and B0's final layout is
 timed the same way:

@@ -1,11 +1,13 @@
 # ECO
 # An ECO changes B0's routed layout as released: the patched RTL is synthesized with B0's settings, the
-# registers whose logic changed are found by name, and their new cones are copied into B0's final
-# database. Only the nets whose pins changed are routed again, with every other net's wiring held.
+# registers whose logic changed are found by name, and a gate-level patch at their inputs, written in
+# eco/, is added to B0's final database with every old gate kept. Only the nets whose pins changed are
+# routed again, with every other net's wiring held.
 ECO_BASE_DIR = $(BUILD)_b0/final
 ECO_DIR = $(LAYOUT_DIR)/eco
 ECO_ROUTE_DIR = $(LAYOUT_DIR)/eco_route
 ECO_REAL_DIR = $(abspath $(shell readlink -f build))/$(notdir $(LAYOUT_DIR))/eco
+ECO_PATCH = eco/$(ECO)/patch.txt
 RELEASED_NETLIST = $(BUILD)/synth/synth.v
 
 .PHONY: eco final gds
@@ -23,21 +25,29 @@ $(ECO_DIR)/changed.txt: $(ECO_DIR)/points.sha256
 	$(call eco_points,$(ECO_REAL_DIR)/points,$(RELEASED_NETLIST),$(SYNTH_NETLIST),$@)
 
 # NETLIST EDITS
-$(ECO_DIR)/edits.sha256: $(ECO_DIR)/changed.txt $(ECO_BASE_DIR)/final.v $(SYNTH_NETLIST) scripts/eco_netlist.py \
-        scripts/cell_models.py $(SS_LIBS) FORCE
+# The patch's terms are found in the routed netlist by function, and the edited netlist is proved
+# equal to the patched RTL before anything is placed.
+$(ECO_DIR)/edits.sha256: $(ECO_DIR)/changed.txt $(ECO_BASE_DIR)/final.v $(SYNTH_NETLIST) $(ECO_PATCH) \
+        scripts/eco_netlist.py scripts/cell_models.py $(SS_LIBS) FORCE
 	$(call write-stamp,$(ECO))
 
 $(ECO_DIR)/edits.tcl: $(ECO_DIR)/edits.sha256
 	rm -f $@
 	python3 -B scripts/eco_netlist.py --routed $(ECO_BASE_DIR)/final.v --patched $(SYNTH_NETLIST) \
-	    --changed $(ECO_DIR)/changed.txt --lib $(SS_LIBS) --macro $(MACROS) --prefix $(ECO) --tcl $@ \
-	    --nets $(ECO_DIR)/nets.txt --report $(ECO_DIR)/netlist.txt
+	    --changed $(ECO_DIR)/changed.txt --patch $(ECO_PATCH) --lib $(SS_LIBS) --macro $(MACROS) \
+	    --prefix $(ECO) --tcl $@ --nets $(ECO_DIR)/nets.txt --loaded $(ECO_DIR)/loaded.txt \
+	    --verilog $(ECO_DIR)/edited.v --report $(ECO_DIR)/netlist.txt
 
-$(ECO_DIR)/nets.txt $(ECO_DIR)/netlist.txt: $(ECO_DIR)/edits.tcl
+$(ECO_DIR)/nets.txt $(ECO_DIR)/loaded.txt $(ECO_DIR)/netlist.txt $(ECO_DIR)/edited.v: $(ECO_DIR)/edits.tcl
+
+$(ECO_DIR)/proved: $(ECO_DIR)/edits.tcl
+	rm -f $@
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO_DIR)/edited.v EQUIV_FOLDER=eco_equivalence
+	touch $@
 
 # EDITS AND PLACEMENT
 # The filler goes, the edits are made, and the new cells are placed with every other cell locked.
-$(ECO_DIR)/inputs.sha256: $(ECO_DIR)/edits.tcl $(ECO_BASE_DIR)/final.odb flow/eco.tcl scripts/eco_sites.py flow/stage.tcl \
+$(ECO_DIR)/inputs.sha256: $(ECO_DIR)/proved $(ECO_DIR)/edits.tcl $(ECO_BASE_DIR)/final.odb flow/eco.tcl scripts/eco_sites.py flow/stage.tcl \
         $(LAYOUT_HOOKS) FORCE
 	$(call write-stamp,$(TOOL_VERSIONS) $(FILL_CELLS) $(ECO_CELL_PADDING) $(ECO_LONG_NET))
 

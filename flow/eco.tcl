@@ -51,20 +51,10 @@ proc eco_connect {instance pin net} {
     [[eco_find Inst $instance] findITerm $pin] connect [eco_find Net $net]
 }
 
-proc eco_remove {instance} {
-    odb::dbInst_destroy [eco_find Inst $instance]
-    incr ::eco_removed
-}
-
-proc eco_remove_net {net} {
-    odb::dbNet_destroy [eco_find Net $net]
-}
-
 set eco_cells {}
-set eco_removed 0
 source $::env(ECO_EDITS)
 global_connect
-puts "eco: [llength $eco_cells] cells added, $eco_removed cells removed"
+puts "eco: [llength $eco_cells] cells added"
 
 # PLACEMENT
 # Each new cell starts at the median of the cells that drive its inputs and, counted three times, the
@@ -118,10 +108,8 @@ while {[llength $waiting]} {
 }
 
 # DRIVE STRENGTH
-# The patched synthesis leaves long nets to be buffered in layout. A new cell whose output net spans more
-# than ECO_LONG_NET um from its target takes the x2 version of its function, which keeps the net's slew
-# under the limit without adding a cell. The table read data runs about 116 um from the profile macros to the register
-# block, and its x1 driver broke the slew limit there.
+# A new cell whose output net spans more than ECO_LONG_NET um from its target takes the x2 version of its
+# function, which keeps the net's slew under the limit without adding a cell.
 set upsized 0
 set units [$block getDbUnitsPerMicron]
 foreach cell $eco_cells {

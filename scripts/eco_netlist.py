@@ -34,6 +34,7 @@ def read_netlist(path, top):
     statements = body.split(";")[1:]
     ports = {}
     instances = {}
+    tokens = {}
     for statement in statements:
         statement = statement.strip()
         if not statement:
@@ -68,8 +69,9 @@ def read_netlist(path, top):
                     pins[f"{pin}[{index}]"] = bit
             elif net:
                 pins[pin] = plain(net)
+                tokens[pins[pin]] = net
         instances[plain(name)] = (master, pins)
-    return ports, instances
+    return ports, instances, tokens
 
 
 # CELL FUNCTIONS
@@ -145,7 +147,8 @@ def register_name(instance):
 
 class Netlist:
     def __init__(self, path, top, cells, constants):
-        self.ports, self.instances = read_netlist(path, top)
+        self.path = path
+        self.ports, self.instances, self.tokens = read_netlist(path, top)
         self.cells = cells
         self.drivers = {}
         self.loads = defaultdict(list)
@@ -244,12 +247,160 @@ class Netlist:
         return values[net]
 
 
+# PATCH
+# The patch is a short gate-level description: terms are nets that the routed netlist already carries,
+# found by their function of named registers, cells are new gates, and inputs name the register whose
+# D pin each new net drives. old(REGISTER) is the net on that register's D pin before the patch.
+def read_patch(path):
+    terms = {}
+    cells = []
+    inputs = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        kind, _, rest = line.partition(" ")
+        rest = rest.strip()
+        if kind == "term":
+            name, _, text = rest.partition(" ")
+            terms[name] = Expression(text.strip(), f"{path}:{number}")
+        elif kind == "cell":
+            name, master, *connections = rest.split()
+            if any("=" not in connection for connection in connections):
+                sys.exit(f"eco: {path}:{number}: connections are written PIN=NET")
+            cells.append((name, master, dict(connection.split("=", 1) for connection in connections)))
+        elif kind == "input":
+            register, source = rest.split()
+            inputs.append((register, source))
+        else:
+            sys.exit(f"eco: {path}:{number}: unread line")
+    return terms, cells, inputs
+
+
+TOKEN = re.compile(r"\s*(?:(?P<number>0x[0-9a-fA-F]+|\d+)|(?P<name>[A-Za-z_][\w.]*(?:\[\d+\])?)|(?P<operator>==|[!&|()]))")
+
+
+class Expression:
+    """A term: registers, !, &, |, parentheses, and a bus compared with a number."""
+
+    def __init__(self, text, place):
+        self.text = text
+        self.place = place
+        self.tokens = []
+        position = 0
+        while position < len(text):
+            match = TOKEN.match(text, position)
+            if not match or match.end() == position:
+                if text[position:].strip():
+                    sys.exit(f"eco: {place}: unread term at '{text[position:]}'")
+                break
+            kind = match.lastgroup
+            self.tokens.append((kind, match.group(kind)))
+            position = match.end()
+        self.position = 0
+        self.tree = self.either()
+        if self.position != len(self.tokens):
+            sys.exit(f"eco: {place}: unread term at token {self.position + 1}")
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else (None, None)
+
+    def take(self, value=None):
+        kind, text = self.peek()
+        if kind is None or (value is not None and text != value):
+            sys.exit(f"eco: {self.place}: expected {value or 'more'} in the term")
+        self.position += 1
+        return kind, text
+
+    def either(self):
+        node = self.both()
+        while self.peek()[1] == "|":
+            self.take("|")
+            node = ("or", node, self.both())
+        return node
+
+    def both(self):
+        node = self.single()
+        while self.peek()[1] == "&":
+            self.take("&")
+            node = ("and", node, self.single())
+        return node
+
+    def single(self):
+        kind, text = self.peek()
+        if text == "!":
+            self.take("!")
+            return ("not", self.single())
+        if text == "(":
+            self.take("(")
+            node = self.either()
+            self.take(")")
+            return node
+        kind, name = self.take()
+        if kind != "name":
+            sys.exit(f"eco: {self.place}: expected a register, not {name}")
+        if self.peek()[1] == "==":
+            self.take("==")
+            kind, number = self.take()
+            if kind != "number":
+                sys.exit(f"eco: {self.place}: a bus is compared with a number")
+            return ("equal", name, int(number, 0))
+        return ("bit", name)
+
+    def keys(self, buses, node=None):
+        node = self.tree if node is None else node
+        if node[0] == "bit":
+            return {node[1]}
+        if node[0] == "equal":
+            return set(buses(node[1], self.place))
+        return set().union(*(self.keys(buses, child) for child in node[1:]))
+
+    def value(self, buses, rtl, mask, node=None):
+        node = self.tree if node is None else node
+        if node[0] == "bit":
+            return rtl(node[1])
+        if node[0] == "equal":
+            word = mask
+            for index, key in enumerate(buses(node[1], self.place)):
+                word &= rtl(key) if (node[2] >> index) & 1 else rtl(key) ^ mask
+            if node[2] >> len(buses(node[1], self.place)):
+                word = 0
+            return word
+        if node[0] == "not":
+            return self.value(buses, rtl, mask, node[1]) ^ mask
+        left = self.value(buses, rtl, mask, node[1])
+        right = self.value(buses, rtl, mask, node[2])
+        return left & right if node[0] == "and" else left | right
+
+
+def exhaustive_words(keys):
+    size = 1 << len(keys)
+    full = (1 << size) - 1
+    words = {}
+    for index, key in enumerate(keys):
+        period = 1 << index
+        word = ((1 << period) - 1) << period
+        length = 2 * period
+        while length < size:
+            word |= word << length
+            length *= 2
+        words[key] = word & full
+    return words, full
+
+
+def verilog_name(netlist, net):
+    if net in netlist.tokens:
+        return netlist.tokens[net]
+    return net if re.fullmatch(r"[A-Za-z_][\w$]*", net) else "\\" + net + " "
+
+
 # MAIN
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", required=True, help="netlist of the routed layout")
     parser.add_argument("--patched", required=True, help="synthesis of the patched RTL")
     parser.add_argument("--changed", required=True, help="compare points that differ, one a line")
+    parser.add_argument("--patch", required=True, help="gate-level patch at the changed registers' inputs")
     parser.add_argument("--top", default="arras_gfu")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--macro", nargs="+", default=[])
@@ -257,6 +408,8 @@ def main():
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--nets", required=True)
+    parser.add_argument("--loaded", required=True, help="old nets that gain a load")
+    parser.add_argument("--verilog", required=True, help="edited netlist")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -264,22 +417,17 @@ def main():
     masters = set()
     for path in (args.routed, args.patched):
         masters |= set(re.findall(r"^\s*(\w+_ASAP7_\w+|\w+)\s+\\?\S+\s*\(", Path(path).read_text(), re.M))
+    terms, patch_cells, inputs = read_patch(args.patch)
+    masters |= {master for _, master, _ in patch_cells}
     bodies = read_cells(args.lib, masters)
     cells = {name: Cell(name, body, name in args.macro) for name, body in bodies.items()}
+    unknown = sorted({master for _, master, _ in patch_cells} - set(cells))
+    if unknown:
+        sys.exit(f"eco: no library cell {', '.join(unknown)}")
     held = dict(entry.split("=") for entry in args.hold)
     constants = {name: int(value) for name, value in held.items()}
     routed = Netlist(args.routed, args.top, cells, constants)
     patched = Netlist(args.patched, args.top, cells, constants)
-
-    # CHANGED REGISTERS
-    changed = []
-    for line in Path(args.changed).read_text().split():
-        name, _, point = line.rpartition(":")
-        if point != "data":
-            sys.exit(f"eco: only register data points are handled, not {line}")
-        changed.append(register_name(name))
-    if not changed:
-        sys.exit("eco: no changed register")
 
     def flop_by_register(netlist):
         table = {}
@@ -290,54 +438,55 @@ def main():
 
     routed_flops = flop_by_register(routed)
     patched_flops = flop_by_register(patched)
+
+    # CHANGED REGISTERS
+    # The patch must drive exactly the registers whose function changed, and no other.
+    changed = set()
+    for line in Path(args.changed).read_text().split():
+        name, _, point = line.rpartition(":")
+        if point != "data":
+            sys.exit(f"eco: only register data points are handled, not {line}")
+        changed.add(register_name(name))
+    patched_registers = [register for register, _ in inputs]
+    if changed != set(patched_registers) or len(patched_registers) != len(changed):
+        sys.exit("eco: the patch's registers differ from the changed ones: "
+                 f"not patched {sorted(changed - set(patched_registers))}, "
+                 f"not changed {sorted(set(patched_registers) - changed)}")
     missing = [name for name in changed if name not in routed_flops or name not in patched_flops]
     if missing:
         sys.exit(f"eco: registers not found in both netlists: {', '.join(missing)}")
 
-    # FUNCTIONS OF THE ROUTED NETLIST
-    mask = (1 << PATTERNS) - 1
-    cache = {}
+    # REGISTER VALUES
+    # A register's value is its D input. The flops keep the inverse in their state, which the library's
+    # next-state function shows.
+    def inverted_state(register):
+        master, _ = routed.instances[routed_flops[register]]
+        cell = cells[master]
+        values = {pin: 0 for pin in cell.inputs}
+        values["D"] = 1
+        return cell.next_function(values, 1) == 0
 
-    def assign(key):
-        if key not in cache:
-            cache[key] = variable_value(key)
-        return cache[key]
+    def buses(name, place):
+        bits = []
+        for register in routed_flops:
+            match = re.fullmatch(re.escape(name) + r"\[(\d+)\]", register)
+            if match:
+                bits.append((int(match.group(1)), register))
+        if not bits:
+            sys.exit(f"eco: {place}: no register bits of {name}")
+        return [register for _, register in sorted(bits)]
 
-    routed_values = {}
-    signatures = defaultdict(list)
-    for net in sorted(set(routed.drivers) | set(routed.variables)):
-        signatures[routed.evaluate(net, routed_values, assign, mask)].append(net)
-    routed_support = {}
-    patched_support = {}
-
-    # An equal pattern signature is confirmed on every input combination of the support, when the
-    # support is small enough. Otherwise the cell is copied.
-    def same_function(new_net, old_net):
-        support = patched.support(new_net, patched_support)
-        if support != routed.support(old_net, routed_support) or len(support) > EXHAUSTIVE_LIMIT:
-            return False
-        order = sorted(support)
-        size = 1 << len(order)
-        full = (1 << size) - 1
-        exhaustive = {}
-        for index, key in enumerate(order):
-            period = 1 << index
-            word = ((1 << period) - 1) << period
-            length = 2 * period
-            while length < size:
-                word |= word << length
-                length *= 2
-            exhaustive[key] = word & full
-        take = exhaustive.__getitem__
-        return patched.evaluate(new_net, {}, take, full) == routed.evaluate(old_net, {}, take, full)
-
-    # Of several nets with one function, such as the branches of a buffer tree, the one that the old cone
-    # of a changed register used is taken first, since it runs where the new cells will be placed.
+    # TERMS
+    # A term's net has exactly the term's registers in its support and equals it on every combination
+    # of them. Of several such nets, one in the old input cones and then one with fewer loads is taken.
+    old_inputs = {register: routed.instances[routed_flops[register]][1].get("D") for register in changed}
+    if None in old_inputs.values():
+        sys.exit("eco: a changed register has no D pin")
     old_cone = set()
-    pending = [routed.instances[routed_flops[register]][1].get("D") for register in changed]
+    pending = list(old_inputs.values())
     while pending:
         net = pending.pop()
-        if net is None or net in old_cone:
+        if net in old_cone:
             continue
         old_cone.add(net)
         if net in routed.variables or net not in routed.drivers:
@@ -346,142 +495,179 @@ def main():
         master, pins = routed.instances[instance]
         if routed.cells[master].kind == "logic":
             pending.extend(pins[pin] for pin in routed.cells[master].inputs if pin in pins)
-    for value, nets in signatures.items():
-        nets.sort(key=lambda net: net not in old_cone)
 
-    patched_values = {}
-    mapping = {}
+    routed_support = {}
+    all_nets = sorted(set(routed.drivers) | set(routed.variables))
+    by_support = defaultdict(list)
+    for net in all_nets:
+        by_support[routed.support(net, routed_support)].append(net)
+    term_nets = {}
+    report_terms = []
+    for name, expression in terms.items():
+        keys = sorted(expression.keys(buses))
+        unknown = [key for key in keys if key not in routed_flops]
+        if unknown:
+            sys.exit(f"eco: term {name}: no register {', '.join(unknown)}")
+        if len(keys) > EXHAUSTIVE_LIMIT:
+            sys.exit(f"eco: term {name} has {len(keys)} registers, more than {EXHAUSTIVE_LIMIT}")
+        words, full = exhaustive_words(keys)
+        rtl = {key: words[key] ^ full if inverted_state(key) else words[key] for key in keys}
+        target = expression.value(buses, rtl.__getitem__, full)
+        values = {}
+        matches = [net for net in by_support.get(frozenset(keys), [])
+                   if routed.evaluate(net, values, words.__getitem__, full) == target]
+        if not matches:
+            sys.exit(f"eco: term {name} ({expression.text}) is carried by no net of the routed netlist")
+        matches.sort(key=lambda net: (net not in old_cone, len(routed.loads.get(net, [])), net))
+        term_nets[name] = matches[0]
+        report_terms.append(f"term {name} = {matches[0]} ({len(routed.loads.get(matches[0], []))} loads), "
+                            f"also {' '.join(matches[1:6]) or 'none'}")
+
+    # EDITS
+    before = {net: set(loads) for net, loads in routed.loads.items()}
     new_cells = []
-    new_nets = []
+    new_nets = {}
+    for name, master, connections in patch_cells:
+        cell = cells[master]
+        if cell.kind != "logic" or len(cell.outputs) != 1:
+            sys.exit(f"eco: cell {name}: {master} is not a gate with one output")
+        if set(connections) != set(cell.inputs):
+            sys.exit(f"eco: cell {name}: pins {sorted(connections)} against {sorted(cell.inputs)} of {master}")
+        new_nets[name] = f"{args.prefix}_net_{name}"
 
-    def build(net):
-        pending = [net]
-        while pending:
-            current = pending[-1]
-            if current in mapping:
-                pending.pop()
-                continue
-            value = patched.evaluate(current, patched_values, assign, mask)
-            match = next((old for old in signatures.get(value, []) if same_function(current, old)), None)
-            if match is not None:
-                mapping[current] = match
-                pending.pop()
-                continue
-            driver = patched.drivers.get(current)
-            if driver is None:
-                sys.exit(f"eco: net {current} of the patched netlist has no driver and no match")
-            instance, output = driver
-            master, pins = patched.instances[instance]
-            if patched.cells[master].kind != "logic":
-                sys.exit(f"eco: {instance} ({master}) would have to be copied, which is not a gate")
-            waiting = [pins[p] for p in patched.cells[master].inputs if p in pins and pins[p] not in mapping]
-            if waiting:
-                pending.extend(waiting)
-                continue
-            name = f"{args.prefix}_cell_{len(new_cells)}"
-            new_net = f"{args.prefix}_net_{len(new_nets)}"
-            new_nets.append(new_net)
-            connections = {p: mapping[pins[p]] for p in patched.cells[master].inputs if p in pins}
-            connections[output] = new_net
-            new_cells.append((name, master, connections, instance))
-            mapping[current] = new_net
-            pending.pop()
+    def resolve(reference, place):
+        match = re.fullmatch(r"old\((.+)\)", reference)
+        if match:
+            if match.group(1) not in old_inputs:
+                sys.exit(f"eco: {place}: {match.group(1)} is not a changed register")
+            return old_inputs[match.group(1)]
+        if reference in term_nets:
+            return term_nets[reference]
+        if reference in new_nets:
+            return new_nets[reference]
+        sys.exit(f"eco: {place}: no term or cell {reference}")
 
-    # CONES OF THE CHANGED REGISTERS
-    # Each changed register's new fan-in cone is copied from the patched synthesis, down to the nets that
-    # the routed netlist already carries.
+    for name, master, connections in patch_cells:
+        instance = f"{args.prefix}_cell_{name}"
+        output = next(iter(cells[master].outputs))
+        pins = {pin: resolve(reference, f"cell {name}") for pin, reference in connections.items()}
+        for pin, net in pins.items():
+            routed.loads[net].append((instance, pin))
+        pins[output] = new_nets[name]
+        routed.instances[instance] = (master, pins)
+        routed.drivers[new_nets[name]] = (instance, output)
+        new_cells.append((instance, master, pins))
     reconnect = []
-    for register in changed:
-        old_instance = routed_flops[register]
-        new_instance = patched_flops[register]
-        old_master, old_pins = routed.instances[old_instance]
-        new_master, new_pins = patched.instances[new_instance]
-        if "D" not in old_pins or "D" not in new_pins:
-            sys.exit(f"eco: {register} has no D pin in one netlist")
-        build(new_pins["D"])
-        if mapping[new_pins["D"]] != old_pins["D"]:
-            reconnect.append((old_instance, "D", old_pins["D"], mapping[new_pins["D"]]))
+    for register, source in inputs:
+        flop = routed_flops[register]
+        net = resolve(source, f"input {register}")
+        old = routed.instances[flop][1]["D"]
+        routed.instances[flop][1]["D"] = net
+        routed.loads[old].remove((flop, "D"))
+        routed.loads[net].append((flop, "D"))
+        reconnect.append((flop, old, net))
+    for name, net in new_nets.items():
+        if not routed.loads.get(net):
+            sys.exit(f"eco: cell {name} drives nothing")
 
-    # GATES LEFT WITHOUT LOADS
-    loads = {net: set(entries) for net, entries in routed.loads.items()}
-    for instance, pin, old_net, new_net in reconnect:
-        loads[old_net].discard((instance, pin))
-    for name, master, connections, _ in new_cells:
-        for pin, net in connections.items():
-            if pin in cells[master].inputs:
-                loads.setdefault(net, set()).add((name, pin))
-    removed = []
-    candidates = [net for _, _, net, _ in reconnect]
-    while candidates:
-        net = candidates.pop()
-        if loads.get(net) or routed.ports.get(net) == "output" or net not in routed.drivers:
-            continue
-        instance, _ = routed.drivers[net]
-        master, pins = routed.instances[instance]
-        if routed.cells[master].kind != "logic" or instance in removed:
-            continue
-        outputs = [pins[p] for p in routed.cells[master].outputs if p in pins]
-        if any(loads.get(n) or routed.ports.get(n) == "output" for n in outputs):
-            continue
-        removed.append(instance)
-        for pin in routed.cells[master].inputs:
-            if pin in pins:
-                loads[pins[pin]].discard((instance, pin))
-                candidates.append(pins[pin])
+    # FUNCTION OF THE PATCHED INPUTS
+    # A quick compare on drawn patterns against the patched synthesis. The proof follows in the flow.
+    mask = (1 << PATTERNS) - 1
+    cache = {}
+
+    def assign(key):
+        if key not in cache:
+            cache[key] = variable_value(key)
+        return cache[key]
+
+    edited_values = {}
+    patched_values = {}
+    for register in sorted(changed):
+        edited = routed.evaluate(routed.instances[routed_flops[register]][1]["D"], edited_values, assign, mask)
+        expected = patched.evaluate(patched.instances[patched_flops[register]][1]["D"], patched_values, assign,
+                                    mask)
+        if edited != expected:
+            sys.exit(f"eco: the patched input of {register} differs from the patched synthesis on "
+                     f"{bin(edited ^ expected).count('1')} of {PATTERNS} patterns")
 
     # NETS WHOSE PINS CHANGED
-    touched = set()
-    for instance, pin, old_net, new_net in reconnect:
-        touched |= {old_net, new_net}
-    for name, master, connections, _ in new_cells:
-        touched |= set(connections.values())
-    for instance in removed:
-        touched |= set(routed.instances[instance][1].values())
-    deleted = {net for net in touched if net not in new_nets and not loads.get(net)
-               and (net not in routed.drivers or routed.drivers[net][0] in removed)
+    # Counted as sign-off counts them: every new net, every deleted net, and every net that gains or
+    # loses a pin.
+    created = set(new_nets.values())
+    deleted = {net for net in before if net not in routed.drivers and not routed.loads.get(net)
                and net not in routed.ports}
-    rerouted = sorted(touched - deleted - set(routed.constants))
+    altered = {net for net, loads in routed.loads.items()
+               if net not in created and set(loads) != before.get(net, set())}
+    rerouted = sorted(created | altered)
+    loaded = sorted(net for net in altered if set(routed.loads[net]) - before.get(net, set()))
 
     # ODB EDITS
     def tcl_name(name):
         return "{" + name + "}"
 
-    lines = ["set block [ord::get_db_block]"]
-    for instance, pin, old_net, new_net in reconnect:
-        lines.append(f"eco_disconnect {tcl_name(instance)} {pin}")
-    for net in new_nets:
+    lines = []
+    for flop, old, net in reconnect:
+        lines.append(f"eco_disconnect {tcl_name(flop)} D")
+    for net in new_nets.values():
         lines.append(f"eco_net {tcl_name(net)}")
-    for name, master, connections, _ in new_cells:
-        lines.append(f"eco_cell {tcl_name(name)} {master}")
-    for name, master, connections, _ in new_cells:
-        for pin, net in sorted(connections.items()):
-            lines.append(f"eco_connect {tcl_name(name)} {pin} {tcl_name(net)}")
-    for instance, pin, old_net, new_net in reconnect:
-        lines.append(f"eco_connect {tcl_name(instance)} {pin} {tcl_name(new_net)}")
-    for instance in removed:
-        lines.append(f"eco_remove {tcl_name(instance)}")
-    for net in sorted(deleted):
-        lines.append(f"eco_remove_net {tcl_name(net)}")
+    for instance, master, pins in new_cells:
+        lines.append(f"eco_cell {tcl_name(instance)} {master}")
+    for instance, master, pins in new_cells:
+        for pin, net in sorted(pins.items()):
+            lines.append(f"eco_connect {tcl_name(instance)} {pin} {tcl_name(net)}")
+    for flop, old, net in reconnect:
+        lines.append(f"eco_connect {tcl_name(flop)} D {tcl_name(net)}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     Path(args.nets).write_text("".join(net + "\n" for net in rerouted))
+    Path(args.loaded).write_text("".join(net + "\n" for net in loaded))
+
+    # EDITED NETLIST
+    # The routed netlist's text with the register inputs moved and the new cells added, for the proof
+    # against the patched RTL ahead of placement.
+    text = Path(args.routed).read_text()
+    for flop, old, net in reconnect:
+        found = list(re.finditer(r"(?<=\s)" + re.escape(verilog_name(routed, flop).strip()) + r"\s*\(", text))
+        if len(found) != 1:
+            found = list(re.finditer(r"(?<=\s)\\" + re.escape(flop) + r"\s+\(", text))
+        if len(found) != 1:
+            sys.exit(f"eco: {flop} found {len(found)} times in {args.routed}")
+        start = found[0].start()
+        end = text.index(";", start)
+        statement, count = re.subn(r"\.D\s*\([^()]*\)", f".D({net})", text[start:end])
+        if count != 1:
+            sys.exit(f"eco: {flop} has {count} D connections in {args.routed}")
+        text = text[:start] + statement + text[end:]
+    # The new wires are declared ahead of their first use, right after the port list.
+    module = re.search(r"\bmodule\s+%s\b" % re.escape(args.top), text)
+    header = text.index(";", module.end()) + 1
+    end = text.index("endmodule", module.end())
+    declarations = "".join(f"\n wire {net};" for net in new_nets.values())
+    added = []
+    for instance, master, pins in new_cells:
+        connections = ",\n    ".join(f".{pin}({verilog_name(routed, net)})" for pin, net in sorted(pins.items()))
+        added.append(f" {master} {instance} ({connections});\n")
+    text = text[:header] + declarations + text[header:end] + "".join(added) + text[end:]
+    Path(args.verilog).write_text(text)
 
     # FIGURES
-    added_by_master = Counter(master for _, master, _, _ in new_cells)
-    removed_by_master = Counter(routed.instances[name][0] for name in removed)
+    added_by_master = Counter(master for _, master, _ in new_cells)
     report = [
-        f"eco: {len(changed)} changed registers: {' '.join(changed)}",
+        f"eco: {len(changed)} changed registers: {' '.join(sorted(changed))}",
         f"eco: {len(reconnect)} register inputs reconnected",
         f"eco: {len(new_cells)} cells added: " + ", ".join(f"{n} {m}" for m, n in sorted(added_by_master.items())),
-        f"eco: {len(removed)} cells removed: " + ", ".join(f"{n} {m}" for m, n in sorted(removed_by_master.items())),
-        f"eco: {len(new_nets)} nets added, {len(deleted)} nets removed, {len(rerouted)} nets whose pins changed",
-        f"eco: {sum(1 for net, old in mapping.items() if not old.startswith(args.prefix + '_'))} nets of the "
-        "patched synthesis matched by function in the routed netlist",
+        "eco: 0 cells removed, 0 cells resized",
+        f"eco: {len(rerouted) + len(deleted)} nets changed: {len(created)} created, {len(deleted)} deleted, "
+        f"{len(altered)} gain or lose a pin",
+        f"eco: {len(loaded)} old nets gain a load",
     ]
-    report += [f"added {name} {master} copies {source}" for name, master, _, source in new_cells]
-    report += [f"removed {name} {routed.instances[name][0]}" for name in removed]
+    report += report_terms
+    report += [f"added {instance} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
+               for instance, master, pins in new_cells]
+    report += [f"input {flop} from {old} to {net}" for flop, old, net in reconnect]
+    report += [f"loaded {net}" for net in loaded]
     report += [f"rerouted {net}" for net in rerouted]
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:6]))
+    print("\n".join(report[:6 + len(report_terms)]))
     return 0
 
 

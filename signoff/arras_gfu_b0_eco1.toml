@@ -56,22 +56,13 @@ to_ns = "workload_end_ns"
 
 # FROZEN AGAINST B0
 # ECO 1 is a change of B0's routed layout, so everything but the patch stays where B0's final layout has
-# it. The excepted cells are the gates of the old cones of u_regs.ack_rdata[0], ack_rdata[1], ack_error
-# and timeouts[7:0] that the patch leaves without loads (the ECO script's list, in its order). The filler,
-# which is all taken out so that the new cells can be placed and is put back after routing, needs no
-# entry: the placement check does not count filler.
+# it. The patch only adds gates at the changed registers' inputs, so no cell is removed or resized and
+# nothing is excepted. The filler, which is all taken out so that the new cells can be placed and is put
+# back after routing, needs no entry: the placement check does not count filler.
 [frozen]
 start = "build/arras_gfu_b0/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "_080250_", "_072997_", "_064803_", "_064796_", "_064795_", "_064802_", "_055776_", "_064788_",
-    "_064801_", "_064800_", "_055775_", "_055774_", "_064799_", "_055773_", "_064798_", "_055772_",
-    "_064797_", "_055771_", "_055770_", "_055767_", "_055769_", "_055768_", "_080890_", "_080889_",
-    "_080888_", "_073932_", "_073931_", "_065908_", "_065907_", "rebuffer6850", "_065906_", "_065905_",
-    "_080887_", "_080886_", "_080885_", "_065900_", "_073930_", "_074190_", "_065904_", "_065903_",
-    "rebuffer4455", "_065902_", "_065901_",
-]
-reason = "ECO 1 changes B0's routed layout in place: ports, pins, pin order, outline, the placement of every cell that stays and the clock tree are B0's, and only the patch's cells are added and its dead gates removed"
+reason = "ECO 1 changes B0's routed layout in place: ports, pins, pin order, outline, the placement of every cell and the clock tree are B0's, and only the patch's cells are added"
 
 # B0 OUTLINE
 [[goal]]
@@ -79,19 +70,20 @@ figure = "die_area_um2"
 max = 51916
 
 # PATCH SIZE
-# From the ECO script's cone copy of the patched synthesis, before any layout run: 53 cells added, 43
-# removed, and 170 nets whose pins change. No other net is routed again.
+# Derived in the specification's ECO 1 section from the patch at the changed registers' inputs, before
+# any layout run: 12 cells added, none removed, and 31 nets created or with a pin gained or lost. No
+# other net is routed again.
 [[goal]]
 figure = "cells_added"
-max = 53
+max = 12
 
 [[goal]]
 figure = "cells_removed"
-max = 43
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 170
+max = 31
 
 # HAND-OFF VIEWS
 # make handoff writes them from the routed layout, and make handoff-views copies them here.
