@@ -805,29 +805,11 @@ ECO 1 in metal only
 -------------------
 
 B0's base carries no spare cells, so ECO 1 changes the base layers, on an unmoved placement. A version that
-changed the metal layers alone would have needed spare gates for the 53 gates of the patch, of 20 types, placed in
-B0 beforehand. Of these, 51 would sit near the register block (x about 160 to 235 um, y about 100 to 115 um) and
-2 near the profile macros' read mux (x about 100 um). It would also have had to keep the old cones' 43 gates in
-place as dead logic, or tie them off.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - gates of each type
-     - types
-   * - 9
-     - AO32x1
-   * - 7
-     - INVx1
-   * - 4
-     - AO332, OA332, NAND2x1
-   * - 3
-     - AND2x2, AO21x1, AO33x2, OR2x2
-   * - 2
-     - AO221x1, OR3x1
-   * - 1
-     - AND3x1, AOI21x1, NOR2x1, OA211x2, OA21x2, OA22x2, OA331x1, OR4x1, OR5x1
+changed the metal layers alone would need 12 spare gates of 4 types placed in B0 beforehand: 8 AND2x2 and one
+OR4x1 beside the time-out count's registers (x about 173 to 184 um, y about 102 to 107 um), and 2 OA31x2 and one
+OR2x2 beside the response registers (x about 209 to 225 um, y about 102 to 104 um). The patch keeps every old
+gate, so no gate would be left without loads. A spare set of one OR4, two OA31, one OR2 and eight AND2 in the
+register block's area would cover this patch and others of its kind, which mask or force a register's input.
 
 Clock tree
 ==========

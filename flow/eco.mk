@@ -91,22 +91,24 @@ $(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha256
 $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v: $(FINAL_DIR)/final.odb
 
 # SLACK BEFORE AND AFTER
-# Setup and hold slack of every touched endpoint on B0's final layout and on the ECO's, each on its own
-# extracted wires, in ps.
+# Setup and hold slack on B0's final layout and on the ECO's, each on its own extracted wires, in ps: of
+# every touched endpoint, of every endpoint that moved by more than ECO_SLACK_MOVE outside the changed
+# registers, and through the other loads of every old net that gains a load.
 .PHONY: eco-slack
-ECO_SLACK_ENV = $(LATE_ENV) SLACK_DIR=$(ECO_DIR) SLACK_ENDPOINTS=$(FINAL_DIR)/touched_endpoints.txt
+ECO_SLACK_MOVE = 3
+ECO_SLACK_ENV = $(LATE_ENV) ECO=$(ECO) SLACK_DIR=$(ECO_DIR) SLACK_ENDPOINTS=$(FINAL_DIR)/touched_endpoints.txt \
+    SLACK_NETS=$(ECO_DIR)/loaded.txt SLACK_CHANGED=$(ECO_DIR)/changed.txt
 
 eco-slack: $(ECO_DIR)/slack.txt
 
-$(ECO_DIR)/slack.txt: $(FINAL_DIR)/final.odb flow/eco_slack.tcl
+$(ECO_DIR)/slack.txt: $(FINAL_DIR)/final.odb flow/eco_slack.tcl scripts/eco_slack.py
 	$(ECO_SLACK_ENV) SLACK_DB=$(ECO_BASE_DIR)/final.odb SLACK_OUT=$(ECO_DIR)/slack_before.txt $(PNR_RUN) \
 	    flow/eco_slack.tcl > $(ECO_DIR)/slack_before.log 2>&1 || { tail -20 $(ECO_DIR)/slack_before.log; exit 1; }
 	$(ECO_SLACK_ENV) SLACK_DB=$(FINAL_DIR)/final.odb SLACK_OUT=$(ECO_DIR)/slack_after.txt $(PNR_RUN) \
 	    flow/eco_slack.tcl > $(ECO_DIR)/slack_after.log 2>&1 || { tail -20 $(ECO_DIR)/slack_after.log; exit 1; }
-	{ echo "endpoint setup_before setup_after hold_before hold_after"; \
-	  join <(sort $(ECO_DIR)/slack_before.txt) <(sort $(ECO_DIR)/slack_after.txt) | awk '{print $$1, $$2, $$4, $$3, $$5}'; } > $@
-	awk 'NR > 1 { if (s == "" || $$3 < s) s = $$3; if (h == "" || $$5 < h) h = $$5 } \
-	    END { printf "eco-slack: %d endpoints, worst setup after %.1f ps, worst hold after %.1f ps\n", NR - 1, s, h }' $@
+	python3 -B scripts/eco_slack.py --before $(ECO_DIR)/slack_before.txt --after $(ECO_DIR)/slack_after.txt \
+	    --changed $(ECO_DIR)/changed.txt --move $(ECO_SLACK_MOVE) --out $@ --moved $(ECO_DIR)/slack_moved.txt \
+	    --nets $(ECO_DIR)/slack_nets.txt
 
 # PICTURE OF THE CHANGED AREA
 # The highlights need OpenROAD's viewer, which draws without a display here.

@@ -478,7 +478,9 @@ def main():
 
     # TERMS
     # A term's net has exactly the term's registers in its support and equals it on every combination
-    # of them. Of several such nets, one in the old input cones and then one with fewer loads is taken.
+    # of them. Of several such nets, a gate's output is taken before a register's own, so that no
+    # register's paths slow down, then one in the old input cones, then the strongest driver by the
+    # drive in its cell's name, then the one with fewer loads.
     old_inputs = {register: routed.instances[routed_flops[register]][1].get("D") for register in changed}
     if None in old_inputs.values():
         sys.exit("eco: a changed register has no D pin")
@@ -501,6 +503,13 @@ def main():
     by_support = defaultdict(list)
     for net in all_nets:
         by_support[routed.support(net, routed_support)].append(net)
+    def drive(net):
+        if net not in routed.drivers:
+            return 0
+        master = routed.instances[routed.drivers[net][0]][0]
+        found = re.search(r"x(\d+)", master.split("_")[0])
+        return int(found.group(1)) if found else 0
+
     term_nets = {}
     report_terms = []
     for name, expression in terms.items():
@@ -518,7 +527,8 @@ def main():
                    if routed.evaluate(net, values, words.__getitem__, full) == target]
         if not matches:
             sys.exit(f"eco: term {name} ({expression.text}) is carried by no net of the routed netlist")
-        matches.sort(key=lambda net: (net not in old_cone, len(routed.loads.get(net, [])), net))
+        matches.sort(key=lambda net: (net in routed.variables, net not in old_cone, -drive(net),
+                                      len(routed.loads.get(net, [])), net))
         term_nets[name] = matches[0]
         report_terms.append(f"term {name} = {matches[0]} ({len(routed.loads.get(matches[0], []))} loads), "
                             f"also {' '.join(matches[1:6]) or 'none'}")

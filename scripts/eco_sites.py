@@ -84,8 +84,8 @@ def main():
     changed = set(Path(args.nets).read_text().split())
     masters = read_lef(args.lef)
     units, rows, components, blockages, segments = read_def(args.def_file, changed)
-    new_cells = sorted((name for name in components if name.startswith(args.prefix + "_cell_")),
-                       key=lambda name: int(name.rsplit("_", 1)[1]))
+    # In the DEF's order, which is the order in which the patch adds them.
+    new_cells = [name for name in components if name.startswith(args.prefix + "_cell_")]
     if not new_cells:
         sys.exit("eco sites: no new cell in the DEF")
 
