@@ -254,8 +254,8 @@ count's increment after a time-out can't share an edge with it.
      - serious
      - All filler is removed before the edits and put back after routing. The ECO's ``[frozen]`` table excepts it,
        with the reason.
-     - The ECO stage's log (716,328 filler cells removed, fill put back after routing, run e02), and ``frozen`` in
-       the ECO's whole run.
+     - The ECO stage's log (716,328 filler cells removed, fill put back after routing, runs e02 and e04), and
+       ``frozen`` in the ECO's whole run.
    * - ECO-2
      - A ``nets_rerouted`` goal set from the nets whose pins change fails on the first run, because the router
        also moves neighbouring wires and clock trunks, whatever their wire type. A moved trunk shifts clock
@@ -263,9 +263,10 @@ count's increment after a time-out can't share an edge with it.
        check does not see wires.
      - serious
      - Only the changed nets are routed. In a session from the DEF every other wired net is held as special
-       wiring, and the changed nets' wiring is spliced into the edited DEF. The goal counts the nets whose pins
-       changed (170), and hold at FF is judged on the whole design.
-     - The routing step's check, which found 0 of 61,390 held nets changed (run e02). The ``nets_rerouted`` goal
+       wiring, and the changed nets' wiring is spliced into the edited DEF. The goal counts every net that is
+       created, deleted, or gains or loses a pin (31 for the patch at the register inputs), and hold at FF is
+       judged on the whole design.
+     - The routing step's check, which found 0 of 61,531 held nets changed (run e04). The ``nets_rerouted`` goal
        and whole-design hold at FF in the ECO's whole run.
    * - ECO-3
      - An assertion in the bench that a clear and an increment never meet would name signals inside the design,
@@ -295,8 +296,8 @@ count's increment after a time-out can't share an edge with it.
 
 The review also noted that the new hold paths run from the core side's gated copy of the request into the ungated
 count flops, not from the AXI side's request registers. They are timed with the rest, since hold at FF is judged
-on the whole design. In run e02 the flow's timing gives +8.0 ps of hold at FF over the whole design, against +8.1 ps
-on B0's final layout.
+on the whole design. In run e04 the flow's timing gives +8.1 ps of hold at FF over the whole design, as on B0's
+final layout.
 
 Test weaknesses
 ===============

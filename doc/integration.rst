@@ -852,9 +852,9 @@ B0 after ECO 1 is a drop-in for B0:
 
 - The die is B0's, 269.676 x 192.510 um, with B0's pins, pin order and layers on every edge.
 - The clocks, port budgets, latency of 7 cycles and throughput of one operation a cycle are B0's.
-- The placement and clock tree are B0's apart from the patch, which adds 53 cells, removes 43 and routes 170 nets
-  again. Every other net keeps B0's wiring. The ``clk`` insertion at SS is 256.2 to 300.3 ps with 44.1 ps of
-  skew, as in B0's final layout (run e02, the flow's timing).
+- The placement and clock tree are B0's apart from the patch, which adds 12 gates at the inputs of the changed
+  registers, removes none and routes 31 nets again. Every other net keeps B0's wiring. The ``clk`` insertion at SS
+  is 256.2 to 300.3 ps with 44.1 ps of skew, as in B0's final layout (run e04, the flow's timing).
 
 ``make eco VARIANT=b0_eco1`` builds the ECO's layout from B0's final layout. ``make handoff-views
 VARIANT=b0_eco1`` then builds its hand-off views and copies the abstract (``arras_gfu.lef``), the timing models at

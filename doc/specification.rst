@@ -670,14 +670,16 @@ ECO 1 stage
    between the released synthesis and this one, with registers paired by name, lists 11 changed registers, all in
    ``u_regs``: ``ack_rdata[0]``, ``ack_rdata[1]``, ``ack_error`` and ``timeouts[7:0]``. Nothing else differs. The
    patched netlist also differs from the released one far from ``u_regs`` (in the stream unit's paths, and by 143
-   cells overall), so we take only the changed registers' cones from it.
+   cells overall), so the ECO uses it only to find the changed registers and to check the patch.
 2. Patch at the register inputs (``eco/eco1/patch.txt``, ``scripts/eco_netlist.py``). Every gate and net of
    B0's old cones stays. A few new gates go between each changed register's old D net and its D pin, and take
    the old D net and nets that the routed netlist already carries. The patch names these nets by their
    function of the request and state registers, and the script finds each one by simulating every combination
    of its registers. The script then checks that the set of patched registers is the set of changed ones, writes
    the edited netlist, and the equivalence checker proves it equal to the patched RTL. A wrong patch stops the
-   stage there, before anything is placed.
+   stage there, before anything is placed. Of several nets with a term's function, a gate's output is taken
+   before a register's own, so that no register's own paths slow down, then a net of the old cones, then the
+   strongest driver.
 3. Placement (``flow/eco.tcl``, ``scripts/eco_sites.py``). B0's final database has filler in every free site, so
    all of it is removed first. Each new cell starts at the median of the cells that drive its inputs and, counted
    three times, the cells that its output drives. A new cell whose output net spans more than 50 um takes its x2
@@ -745,7 +747,7 @@ from this patch before any layout run, counted as sign-off counts them:
 The ECO script prints the same three counts (``build/arras_gfu_b0_eco1/eco/netlist.txt``). The goals leave no
 margin, so any repair cell or any extra rerouted net shows as a miss.
 
-The layout kept is that of run e02. Its timing is the flow's own, on extracted wires, and B0's final layout is
+The layout kept is that of run e04. Its timing is the flow's own, on extracted wires, and B0's final layout is
 timed the same way:
 
 .. list-table::
@@ -753,25 +755,22 @@ timed the same way:
    :widths: 40 32 28
 
    * - item
-     - run e02
+     - run e04
      - B0's final layout
    * - cells added and removed
-     - 53 and 43
+     - 12 and 0
      -
-   * - nets added and removed
-     - 53 and 43
-     -
-   * - new cells in their x2 version
-     - 3 (two AO332, one OA332)
+   * - nets created, and old nets with a pin gained or lost
+     - 12 and 19
      -
    * - filler removed and put back
      - 716,328
      -
    * - nets routed
-     - 170 of 170, about 4,900 um
+     - 31 of 31, about 590 um
      -
    * - nets held as special wiring
-     - 61,390, none changed
+     - 61,531, none changed
      -
    * - router violations
      - 0
@@ -779,11 +778,14 @@ timed the same way:
    * - wiring faults, rule and antenna violations after fill
      - 0, 0 and 0
      -
-   * - setup at SS
-     - +46.1 ps (``rst_n`` to ``g_lane[11].u_lane.valid_p3``)
-     - +65.4 ps on that group
+   * - setup at SS, whole design
+     - +62.0 ps
+     - +62.0 ps
+   * - ``rst_n`` paths at SS
+     - +65.4 ps
+     - +65.4 ps
    * - hold at FF, whole design
-     - +8.0 ps
+     - +8.1 ps
      - +8.1 ps
    * - slew, capacitance and fanout violations
      - 0
@@ -792,14 +794,15 @@ timed the same way:
      - 256.2 to 300.3 ps, 44.1 ps
      - the same
 
-The three x2 cells drive the table read data, whose nets run up to about 120 um from the profile macros to the
-register block. The equivalence check proved the ECO netlist equal to the patched RTL. Run e01 records the faults
-found on the way to this layout, and e02 the slack of every touched endpoint before and after.
+The ID terms of the read multiplexer now also reach the new cells beside ``ack_rdata[0]`` and ``[1]``, so the
+unchanged ID bits of ``ack_rdata`` lose up to 72.5 ps of setup and keep more than +157 ps. Run e04 lists every
+endpoint outside the changed registers that moved by more than 3 ps, with its cause, and the slack through each old
+net that gains a load. Run e03 records the first layout of this patch, whose terms on register outputs were
+replaced.
 
-The first whole sign-off run (s13) counted 213 rerouted nets against the goal of 170. The derivation above counted
-the nets that the patch routes again and left out the 43 nets that it deletes with the dead gates, which sign-off
-counts as changed, since their pins changed too. The goal stays at 170 and the miss is listed as pending. Every
-other net keeps its wiring, which the routing step checks net by net.
+Release 1.2 made ECO 1 by copying the patched synthesis's cones of the changed registers (runs e01, e02 and s13 to
+s15). That patch added 53 cells, removed 43 and changed 213 nets, so it missed the goal of 170 nets, and it moved
+the worst setup path onto the ``rst_n`` tree (+51.0 ps in sign-off). The patch at the register inputs replaced it.
 
 ECO 1 in metal only
 -------------------
