@@ -10,8 +10,7 @@ A0 and B0 are signed off, A0 by its closing run s09 and B0 by s10, with every ow
 passed the release runs of release 1.0 (s09 and s10). The fast grade is B0 closed again at 1.2 GHz, a drop-in for
 B0 with its own sign-off level, signed off by its closing run s11 (section Fast grade). All three passed the
 release runs of release 1.1 (s12), and A0's and B0's figures there equal release 1.0's. B0 after ECO 1 is B0
-with a late change of its register block. Its closing run s14 passed every check but one goal on the size of the
-patch, so it is not signed off (section B0 after ECO 1). Each figure below names the
+with a late change of its register block (section B0 after ECO 1). Each figure below names the
 run in ``runs/``, the make target or the view that gave it. Figures that rest on the typical-only SRAM models are
 marked as estimates, and what has not been measured is said to be so.
 
@@ -860,11 +859,11 @@ B0 after ECO 1 is a drop-in for B0:
 VARIANT=b0_eco1`` then builds its hand-off views and copies the abstract (``arras_gfu.lef``), the timing models at
 SS, TT and FF and the pin order into ``views/b0_eco1/``.
 
-The closing run s14 gave SIGNOFF OPEN with 30 checks passed, among them timing in both modes at SS, TT and FF
-(setup +51.0 ps, hold +5.8 ps at FF), the static drop, DRC, LVS, equivalence to the patched RTL and its synthesis,
-the bench with the STATUS write run, and all planted faults. The one open item is the goal on rerouted nets: 213
-nets against 170, because the goal's derivation left out the 43 nets that the patch deletes with its dead gates.
-Every net outside the patch keeps B0's wiring. The hand-off views are those of that layout.
+The closing run s16 passed 30 checks, among them timing in both modes at SS, TT and FF (setup +63.4 ps, hold
++5.8 ps at FF), the static drop, DRC, LVS, equivalence to the patched RTL and its synthesis, the bench with the
+STATUS write run, all planted faults, and the patch's goals (12 cells added, none removed, 31 nets rerouted). Its
+one failure was the pending row of release 1.2's larger patch, which was then removed. Every net outside the patch
+keeps B0's wiring. The hand-off views are those of that layout.
 
 Not yet measured
 ================

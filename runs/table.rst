@@ -373,6 +373,33 @@ not timed before the clock tree.
      - n/a
      - 0 (deck)
      - 8,283
+   * - `e03`_ B0 ECO 1
+     - 2f3cb08
+     - GDS, flow (terms on register outputs)
+     - +62.0
+     - 0
+     - +8.1
+     - n/a
+     - 0 (router)
+     - 8,284
+   * - `e04`_ B0 ECO 1
+     - a471f70
+     - GDS, flow
+     - +62.0
+     - 0
+     - +8.1
+     - n/a
+     - 0 (router)
+     - 8,284
+   * - `s16`_ B0 ECO 1
+     - 6ea4783
+     - sign-off, FAIL (stale pending row)
+     - +63.4
+     - 0
+     - +5.8
+     - n/a
+     - 0 (deck)
+     - 8,284
 
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
@@ -404,3 +431,6 @@ not timed before the clock tree.
 .. _s13: s13_eco1_first_signoff.rst
 .. _s14: s14_eco1_closing.rst
 .. _s15: s15_release_1_2.rst
+.. _e03: e03_eco_register_inputs.rst
+.. _e04: e04_eco_register_layout.rst
+.. _s16: s16_eco1_register_inputs_closing.rst
