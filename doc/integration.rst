@@ -10,7 +10,8 @@ A0 and B0 are signed off, A0 by its closing run s09 and B0 by s10, with every ow
 passed the release runs of release 1.0 (s09 and s10). The fast grade is B0 closed again at 1.2 GHz, a drop-in for
 B0 with its own sign-off level, signed off by its closing run s11 (section Fast grade). All three passed the
 release runs of release 1.1 (s12), and A0's and B0's figures there equal release 1.0's. B0 after ECO 1 is B0
-with a late change of its register block (section B0 after ECO 1). Each figure below names the
+with a late change of its register block, signed off with the others by the release runs of release 1.3 (s17,
+section B0 after ECO 1). Each figure below names the
 run in ``runs/``, the make target or the view that gave it. Figures that rest on the typical-only SRAM models are
 marked as estimates, and what has not been measured is said to be so.
 

@@ -78,10 +78,10 @@ clock check.
      - 4.69%
      - 4.70%
 
-The worst setup path no longer runs through the patch. It is one of B0's own ``rst_n`` paths, to a pattern
-macro's address, and it is 1.7 ps short of B0's recorded worst. The flow's timing of the two layouts (e04) gives
-the ``rst_n`` paths +65.4 ps in both and lists no ``rst_n`` endpoint among those that moved by more than 3 ps, so
-this difference was not traced further here.
+The worst setup path no longer runs through the patch. It is B0's own worst path, ``rst_n`` to a pattern macro's
+address (+65.1 ps in B0's release run s17), here 1.7 ps less. The flow's timing of the two layouts (e04) gives the
+``rst_n`` paths +65.4 ps in both and lists no ``rst_n`` endpoint among those that moved by more than 3 ps, so this
+difference, under the 3 ps at which an endpoint is named, was not traced further.
 
 Not checked here
 ----------------

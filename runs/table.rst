@@ -400,6 +400,42 @@ not timed before the clock tree.
      - n/a
      - 0 (deck)
      - 8,284
+   * - `s17`_ release
+     - c7e6f9d
+     - sign-off, PASS (release)
+     - +44.1
+     - 0
+     - +1.1
+     - n/a
+     - 0 (deck)
+     - 8,179
+   * - `s17`_ B0 release
+     - c7e6f9d
+     - sign-off, PASS (release)
+     - +65.1
+     - 0
+     - +5.8
+     - n/a
+     - 0 (deck)
+     - 8,283
+   * - `s17`_ fast release
+     - c7e6f9d
+     - sign-off, PASS (release, second run)
+     - +25.8
+     - 0
+     - +4.8
+     - n/a
+     - 0 (deck)
+     - 8,305
+   * - `s17`_ B0 ECO 1 release
+     - c7e6f9d
+     - sign-off, PASS (release)
+     - +63.4
+     - 0
+     - +5.8
+     - n/a
+     - 0 (deck)
+     - 8,284
 
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
@@ -434,3 +470,4 @@ not timed before the clock tree.
 .. _e03: e03_eco_register_inputs.rst
 .. _e04: e04_eco_register_layout.rst
 .. _s16: s16_eco1_register_inputs_closing.rst
+.. _s17: s17_release_1_3.rst

@@ -11,13 +11,18 @@ table time-out count, and the ID reads 0x47465502.
 
 ![A0, routed: macros, cells and clock nets](doc/layout_a0.png)
 
-**Release 1.2 is commit 9239008. It adds B0 after ECO 1 (level `arras_gfu_b0_eco1`), which is not signed off:
-its closing run s14 passed 30 checks and every own check, but the goal on rerouted nets stays open (213 nets
-against 170, [s13](runs/s13_eco1_first_signoff.rst)).**
-From two fresh clones of 9239008 with empty build folders, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF
-PASS for A0, B0 and the fast grade, each with every figure equal to the record and every own check passing. For B0
-after ECO 1 it gave SIGNOFF FAIL on that goal alone, since the release bars leave nothing open, with every other
-check and every own check passing (run [s15](runs/s15_release_1_2.rst)).
+**Release 1.3 is commit c7e6f9d, and every level is signed off. B0 after ECO 1 (level `arras_gfu_b0_eco1`) is
+now made by a patch of 12 gates at the inputs of the 11 changed registers, which keeps B0's old logic and routes 31
+nets again.** From two fresh clones of c7e6f9d with empty build folders, `make signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS for A0, B0, the fast grade and B0 after ECO 1, each with every figure equal to the record and
+every own check passing (run [s17](runs/s17_release_1_3.rst)). The fast grade's first run crashed in the routing
+check when memory ran out beside B0's run, and passed when run again alone in the same clone. The closing run of
+B0 after ECO 1, s16, met the patch's goals exactly and wrote the level's record, but failed on the pending row of
+release 1.2's larger patch, which was removed after it ([s16](runs/s16_eco1_register_inputs_closing.rst)).
+
+Release 1.2 is commit 9239008. It added B0 after ECO 1 as a copy of the patched synthesis's cones (53 cells
+added, 43 removed), which missed the goal on rerouted nets (213 against 170) and was not signed off (runs
+[s13](runs/s13_eco1_first_signoff.rst) to [s15](runs/s15_release_1_2.rst)).
 
 Release 1.1 is commit 18f20ab. It holds A0 and B0 at 1.06 GHz as released in 1.0, and the fast grade, B0
 closed again at 1.2 GHz, and all three are signed off. The fast grade, level `arras_gfu_b0_fast`, is a drop-in
@@ -33,20 +38,20 @@ and every own check passing (run [s12](runs/s12_release_1_1.rst)). Release 1.0 i
 
 Figures are from the sign-off command unless a make target is named. A0's come from its closing run s09 and
 B0's from its closing run s10, both at commit 537f358, the layout of release 1.0. The fast grade's come from its
-closing run s11 at commit 5cb4719, and those of B0 after ECO 1 from its closing run s14 at commit 2aa23df. Where the fast grade's target differs, the specification column gives it
+closing run s11 at commit 5cb4719, and those of B0 after ECO 1 from its closing run s16 at commit 6ea4783. Where the fast grade's target differs, the specification column gives it
 after a semicolon.
 
 | target | specification | A0 | B0 | fast grade | B0 after ECO 1 |
 |---|---|---|---|---|---|
-| core clock | 943.4 ps (1.06 GHz) at SS; 833.3 ps (1.2 GHz) | setup +44.1 ps, hold +1.1 ps at FF, both modes, SS/TT/FF | setup +65.1 ps, hold +5.8 ps at FF | setup +25.8 ps, hold +4.8 ps at FF | setup +51.0 ps, hold +5.8 ps at FF (s14) |
+| core clock | 943.4 ps (1.06 GHz) at SS; 833.3 ps (1.2 GHz) | setup +44.1 ps, hold +1.1 ps at FF, both modes, SS/TT/FF | setup +65.1 ps, hold +5.8 ps at FF | setup +25.8 ps, hold +4.8 ps at FF | setup +63.4 ps, hold +5.8 ps at FF (s16) |
 | AXI clock | 1886.8 ps, edge-aligned; 1666.6 ps | timed in the same run | same | same | same |
 | port budgets | north 425 ps in, 380 ps out, west 470, east 520, south 750; 375.5, 335.7, 415.2, 459.4, 662.5 ps | met (`slack`) | met | met | met |
 | insertion delay | 350 ps at most | 300.5 ps (`clk`), 292.0 ps (`axi_clk`) at SS, `make clock-check` | 300.3 ps (`clk`), 273.3 ps (`axi_clk`) at SS | 283.0 ps (`clk`), 267.1 ps (`axi_clk`) at SS | 300.3 ps (`clk`) at SS |
 | skew | 80 ps at most | 42.9 ps (`clk`), 7.7 ps (`axi_clk`) at SS, `make clock-check` | 44.1 ps (`clk`), 10.3 ps (`axi_clk`) at SS | 43.7 ps (`clk`), 9.8 ps (`axi_clk`) at SS | 44.1 ps (`clk`) at SS |
 | port registers | within 47 ps of the mean; 41.66 ps | 20.2 ps | 10.4 ps | 19.9 ps | 10.4 ps |
 | latency, throughput | 7 cycles, 1,000 per 1,000 cycles | 7, 1,000 (bench) | same netlist | 7, 1,000 (bench at 833.3 ps) | 7, 1,000 (patched bench) |
-| lanes and size | 16 lanes, about 50,000 cells | 16 lanes, 48,336 cells synthesized, 57,272 placed | 58,229 placed | 49,112 synthesized, 58,658 placed | 48,479 synthesized from the patched RTL, 58,239 placed; patch of 53 cells added, 43 removed |
-| Vt mix | SLVT 35% of cells at most | 3.28% of placed cells, `make vt-check` | 4.70% | 13.92% | 4.69% |
+| lanes and size | 16 lanes, about 50,000 cells | 16 lanes, 48,336 cells synthesized, 57,272 placed | 58,229 placed | 49,112 synthesized, 58,658 placed | 48,479 synthesized from the patched RTL, 58,241 placed; patch of 12 cells added, none removed, 31 nets rerouted |
+| Vt mix | SLVT 35% of cells at most | 3.28% of placed cells, `make vt-check` | 4.70% | 13.92% | 4.70% |
 | outline | width 1.6 x height; 42% (A0), 48% (B0); B0's die | 308.016 x 192.510 um, 42.04% at start | 269.676 x 192.510 um, 48.07% at start | 269.676 x 192.510 um (`goals`) | B0's die, unchanged (`frozen`) |
 | die area | 59,297 um2 (A0), 51,916 um2 (B0 and fast grade) | 59,296 um2 | 51,915 um2 | 51,915 um2 | 51,915 um2 |
 | pins | B0: north, west, south unmoved against A0; fast grade: every edge unmoved against B0 | | 1,206 of 1,206 kept against A0, `make pin-compare` | 1,206 of 1,206 kept against B0, `frozen` passes | 1,206 of 1,206 kept against A0; `frozen` holds pins, order and outline to B0 |
@@ -59,8 +64,8 @@ after a semicolon.
 | coverage, mutants | 90% lines and branches; 26/30, 14/20 | 99.30%, 98.55%; 100%, 95% | same RTL | 99.30%, 98.55%; 100%, 95% | 99.30%, 98.56%; 100%, 95% |
 | planted faults | each caught | 9 of 9 (`faults`) | 9 of 9 | 9 of 9 | 10 of 10, the ECO's own among them |
 | equivalence, RTL match | proved | `equiv` and `rtl` pass | pass; `frozen` holds ports, logic and pin order to A0 | pass; `frozen` holds ports, pins, pin order and outline to B0 | pass against the patched RTL and its synthesis; `frozen` holds placement and clock tree to B0 |
-| power on the workload | reported | 138.6 mW at TT, 99.6 mW in the macros (estimate) | 139.7 mW at TT (estimate) | 158.3 mW at TT, 112.6 mW in the macros (estimate) | 139.8 mW at TT, 99.5 mW in the macros (estimate) |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (30 passed), release run 31 | SIGNOFF PASS (31 passed), release run 32 | SIGNOFF PASS (31 passed), release run 32 | SIGNOFF OPEN (30 passed): goal on rerouted nets open, 213 against 170 |
+| power on the workload | reported | 138.6 mW at TT, 99.6 mW in the macros (estimate) | 139.7 mW at TT (estimate) | 158.3 mW at TT, 112.6 mW in the macros (estimate) | 139.7 mW at TT, 99.5 mW in the macros (estimate) |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (30 passed), release run 31 | SIGNOFF PASS (31 passed), release run 32 | SIGNOFF PASS (31 passed), release run 32 | SIGNOFF FAIL in s16 on the stale pending row alone (30 passed); release run SIGNOFF PASS, 32 passed |
 
 Paths through the SRAM macros, the drop and the power rest on typical-only SRAM views and are estimates.
 
@@ -88,31 +93,36 @@ Closed:
 - ECO 1 on B0: the STATUS write clear and ID 0x47465502 as patches in `eco/eco1/` (RTL with the clear/increment
   assertion, reference model, bench run `status_write`), applied by make to a copy under the build folder. The ECO
   stage on B0's routed database (`make eco VARIANT=b0_eco1`): changed registers found by an equivalence points
-  search, their new cones copied with reuse of every net of the same function, 53 cells added and 43 removed with
-  no cell of B0 moved, the 170 changed nets routed with every other net's wiring held (runs
-  [e01](runs/e01_eco_first_route.rst), [e02](runs/e02_eco_layout.rst)). Hand-off views under `views/b0_eco1/`,
-  closing run [s14](runs/s14_eco1_closing.rst) with every check passing but one goal.
+  search, a gate-level patch at their inputs (`eco/eco1/patch.txt`) whose terms are found in the routed netlist by
+  function, the edited netlist proved equal to the patched RTL before placement, 12 cells added with every old gate
+  kept and no cell of B0 moved, the 31 changed nets routed with every other net's wiring held (runs
+  [e03](runs/e03_eco_register_inputs.rst), [e04](runs/e04_eco_register_layout.rst)). Hand-off views under
+  `views/b0_eco1/`, closing run [s16](runs/s16_eco1_register_inputs_closing.rst).
 - Release 1.2 (9239008): A0, B0 and the fast grade pass their release runs again, with figures equal to the record
   (s15).
+- Release 1.3 (c7e6f9d): A0, B0, the fast grade and B0 after ECO 1 pass their release runs, with figures equal to
+  the record (s17). B0 after ECO 1 is signed off.
 
 Open:
-- B0 after ECO 1 is not signed off. The goal on rerouted nets (`signoff/pending`) counts 213 against 170: the goal
-  was derived from the 170 nets that the patch routes again and left out the 43 nets that it deletes with its dead
-  gates, which sign-off counts too. No net outside the patch changed its wiring. A smaller patch at the register
-  inputs, which would keep the old cones, was not built.
+- Nothing that a target counts.
 
 Open, and not counted against a target:
-- The plan's insertion aim of 300 ps at SS is missed by 0.5 ps in A0 and 0.3 ps in B0 (cap 350 ps met).
+- The plan's insertion aim of 300 ps at SS is missed by 0.5 ps in A0 and 0.3 ps in B0 and B0 after ECO 1 (cap
+  350 ps met).
+- In B0 after ECO 1 the unchanged bits of the AXI read response lose up to 72.5 ps of setup, because two terms of
+  the read multiplexer also feed the patch; they keep more than +157 ps in the flow's timing (e04).
 - Sign-off's mutant run cannot build a bench that looks inside the design, so one lane-valid mutant that no port
   shows still survives there. `make reset-state` catches it ([design review](doc/design_review.rst), row T-1).
 - A buffer tree for `rst_n` designed from the west pin lost 5.4 ps against the one that synthesis and the repair
   stages build (r03), so the fast grade keeps the latter. Its `rst_n` paths keep +28.3 ps at SS in s11.
-- DRC judges a drawn sample of windows of about 10 um in every run: 124 of A0's 620, and 108 of the 540 of B0 and of
-  the fast grade. Four more seeds on the fast grade's final layout, with its closing run, covered 266 of its 540
-  windows (s11). The rest of that layout, and the windows that no run drew in A0 and B0, were not checked by the
-  deck.
+- DRC judges a drawn sample of windows of about 10 um in every run: 124 of A0's 620, and 108 of the 540 of B0, of
+  the fast grade and of B0 after ECO 1. Four more seeds on the fast grade's final layout, with its closing run, covered 266 of its 540
+  windows (s11). The rest of that layout, and the windows that no run drew in A0, B0 and B0 after ECO 1, were not
+  checked by the deck.
+- Two sign-off runs side by side can run out of memory when both reach the routing check, as the fast grade's
+  first release run did (s17).
 
-`signoff/pending` holds the one row of B0 after ECO 1.
+`signoff/pending` is gone, since no item is pending.
 
 ## Running
 
@@ -150,10 +160,10 @@ their versions, and the layout hooks that hold the router's own commands.
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts and settings |
-| `scripts/` | own checks, pin comparison, supply bumps, drop breakdown, worst paths, the ECO's netlist, site and splice scripts, and the layout pictures |
+| `scripts/` | own checks, pin comparison, supply bumps, drop breakdown, worst paths, the ECO's netlist, site, splice and slack scripts, and the layout pictures |
 | `tools/` | tool-specific make include, synthesis script, layout hooks, equivalence job |
-| `eco/` | ECO 1's patches of the RTL, the reference model and the bench |
-| `signoff/` | locked limits, the sign-off configurations of A0, B0, the fast grade and B0 after ECO 1, feed points, planted faults and the pending row |
+| `eco/` | ECO 1's patches of the RTL, the reference model and the bench, and its gate-level patch at the register inputs |
+| `signoff/` | locked limits, the sign-off configurations of A0, B0, the fast grade and B0 after ECO 1, feed points and planted faults |
 | `views/` | committed hand-off views of A0, B0, the fast grade and B0 after ECO 1 |
 | `doc/` | specification, interface, design review, integration notes, layout pictures |
 | `runs/` | run table, run records and the recorded sign-off figures |
