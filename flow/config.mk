@@ -68,6 +68,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POWER_LAYERS = M8 M9
 
+# SPARE CELLS
+# Every register outside the macro channels lies within SPARE_REACH um (Manhattan) of a complete general
+# set. The sets are planned SPARE_MARGIN um closer, for the set's own spread and for later moves of the
+# registers by legalization.
+export SPARE_REACH = 20
+export SPARE_MARGIN = 4
+
 # CONTINUOUS INTEGRATION
 # Sign-off checks run on every landing, ahead of the flow. Mutants joined once every bench run passed,
 # and coverage at RTL freeze.
@@ -110,9 +117,12 @@ export ROUTED_HOLD_MARGIN = $(routed_hold_margin_$(VARIANT))
 # The detailed router keeps four threads on any machine.
 export ROUTE_THREADS = 4
 
-# An ECO routes its changed nets on M2 to M5, below the clock trunks on M6 and M7, so that no new wire
-# meets a trunk's double spacing.
-export ECO_MAX_ROUTING_LAYER = M5
+# An ECO routes its changed nets on M2 to M5 at most, below the clock trunks on M6 and M7, so that no new
+# wire meets a trunk's double spacing. ECO 1 changes every layer and routes up to M5 at once. ECO 2
+# changes the metal layers alone, so it takes the fewest layers that route its nets, from M3 up.
+eco_top_layers_eco1 = M5
+eco_top_layers_eco2 = M3 M4 M5
+export ECO_TOP_LAYERS = $(eco_top_layers_$(ECO))
 
 # Free sites kept on either side of each cell that an ECO adds, and the net span in um above which a
 # new cell takes its x2 version.

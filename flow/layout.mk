@@ -75,6 +75,30 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	grep -E '^scan:|^worst slack|^tns|^Design area|GRT-0096|^Total ' $(PLACE_DIR)/place.log
 
 $(PLACE_DIR)/place.def $(PLACE_DIR)/place.v $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/place.odb
+
+# SPARE CELLS
+# B0 and the fast grade carry sets of spare gates for later changes of the metal layers alone, placed
+# on the free sites of the detailed placement so that no placed cell moves. A0 has none.
+SPARE_VARIANTS = b0 b0_fast
+SPARE_DIR = $(LAYOUT_DIR)/spares
+
+ifneq ($(filter $(SPARE_VARIANTS),$(VARIANT)),)
+.PHONY: spares
+spares: $(SPARE_DIR)/spares.odb
+
+$(SPARE_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb $(PLACE_DIR)/place.def flow/spares.tcl scripts/spare_plan.py \
+        $(LAYOUT_LEFS) FORCE
+	$(call write-stamp,$(TOOL_VERSIONS) $(SPARE_REACH) $(SPARE_MARGIN))
+
+$(SPARE_DIR)/spares.odb: $(SPARE_DIR)/inputs.sha256
+	rm -f $@
+	$(LAYOUT_ENV) PLACE_DB=$(PLACE_DIR)/place.odb PLACE_DEF=$(PLACE_DIR)/place.def SPARE_REACH=$(SPARE_REACH) \
+	    SPARE_MARGIN=$(SPARE_MARGIN) $(PNR_RUN) flow/spares.tcl > $(SPARE_DIR)/spares.log 2>&1 \
+	    || { tail -30 $(SPARE_DIR)/spares.log; exit 1; }
+	grep -E '^spare plan: .*(sets,|farthest)|^spares:' $(SPARE_DIR)/spares.log
+
+$(SPARE_DIR)/spares.def: $(SPARE_DIR)/spares.odb
+endif
 endif
 
 # CHECKS
@@ -136,13 +160,16 @@ final: $(FINAL_DIR)/final.odb
 gds: $(FINAL_DIR)/final.gds
 
 # CLOCK TREE
-$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb flow/cts.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(FF_LIBS) FORCE
+# The tree starts from the placement, with the spare cells where a level has them.
+CTS_START = $(if $(filter $(SPARE_VARIANTS),$(VARIANT)),$(SPARE_DIR)/spares.odb,$(PLACE_DIR)/place.odb)
+
+$(CTS_DIR)/inputs.sha256: $(CTS_START) flow/cts.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(FF_LIBS) FORCE
 	$(call write-stamp,$(TOOL_VERSIONS) $(LAYOUT_SETTINGS) $(CLOCK_WIRE_LAYER) $(CLOCK_TRUNK_LAYERS) $(CTS_BUFFERS) \
 	    $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_DELAY_BUFFER) $(CLOCK_BALANCE_TOLERANCE))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	rm -f $@
-	$(LATE_ENV) PLACE_DB=$(PLACE_DIR)/place.odb $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	$(LATE_ENV) PLACE_DB=$(CTS_START) $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 	    || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
 	$(STAGE_SUMMARY) $(CTS_DIR)/cts.log
 

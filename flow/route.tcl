@@ -43,6 +43,19 @@ set_thread_count $::env(ROUTE_THREADS)
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 detailed_route -output_drc $stage/drc.rpt -drc_report_iter_step 8 -verbose 1
 set_thread_count $::env(THREADS)
+
+# SPARE PIN ACCESS
+# The M2 blockages over spare cells' input pins have kept the first routing off those tracks. They hold
+# no metal, and the router can't meet its corner and end-of-line rules against them next to the tie
+# connections, so they go before the repairs, which move few wires.
+set released 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M2"} {
+        odb::dbObstruction_destroy $obstruction
+        incr released
+    }
+}
+puts "route: $released M2 blockages over spare input pins released"
 write_db $stage/detailed_route.odb
 
 # REPAIR ON EXTRACTED WIRES
