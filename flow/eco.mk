@@ -3,12 +3,29 @@
 # registers whose logic changed are found by name, and a gate-level patch at their inputs, written in
 # eco/, is added to B0's final database with every old gate kept. Only the nets whose pins changed are
 # routed again, with every other net's wiring held.
-ECO_BASE_DIR = $(BUILD)_b0/final
+# ECO 1 changes B0's layout, and ECO 2 that of B0 after ECO 1, in the metal layers alone, from spares.
+eco_base_eco1 = b0
+eco_base_eco2 = b0_eco1
+eco_metal_only_eco2 = 1
+ECO_BASE = $(eco_base_$(ECO))
+ECO_METAL_ONLY = $(eco_metal_only_$(ECO))
+
+# In a change of the metal layers alone an old net that only gains pins keeps its wiring and gets a
+# branch, since routing it again whole would change its delay to every old load and every layer that
+# its old wires use.
+ECO_BRANCH = $(if $(ECO_METAL_ONLY),$(ECO_DIR)/branch.txt)
+ECO_BASE_DIR = $(BUILD)_$(ECO_BASE)/final
 ECO_DIR = $(LAYOUT_DIR)/eco
 ECO_ROUTE_DIR = $(LAYOUT_DIR)/eco_route
 ECO_REAL_DIR = $(abspath $(shell readlink -f build))/$(notdir $(LAYOUT_DIR))/eco
 ECO_PATCH = eco/$(ECO)/patch.txt
-RELEASED_NETLIST = $(BUILD)/synth/synth.v
+RELEASED_NETLIST = $(if $(filter b0,$(ECO_BASE)),$(BUILD),$(BUILD)_$(ECO_BASE))/synth/synth.v
+
+# The base layout of an ECO on another ECO is brought up to date by a make of that level.
+ifneq ($(filter b0_eco%,$(ECO_BASE)),)
+$(ECO_BASE_DIR)/final.def $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.v $(RELEASED_NETLIST): FORCE
+	$(MAKE) --no-print-directory VARIANT=$(ECO_BASE) $@
+endif
 
 .PHONY: eco final gds
 eco final: $(FINAL_DIR)/final.odb
@@ -27,7 +44,7 @@ $(ECO_DIR)/changed.txt: $(ECO_DIR)/points.sha256
 # NETLIST EDITS
 # The patch's terms are found in the routed netlist by function, and the edited netlist is proved
 # equal to the patched RTL before anything is placed.
-$(ECO_DIR)/edits.sha256: $(ECO_DIR)/changed.txt $(ECO_BASE_DIR)/final.v $(SYNTH_NETLIST) $(ECO_PATCH) \
+$(ECO_DIR)/edits.sha256: $(ECO_DIR)/changed.txt $(ECO_BASE_DIR)/final.v $(ECO_BASE_DIR)/final.def $(SYNTH_NETLIST) $(ECO_PATCH) \
         scripts/eco_netlist.py scripts/cell_models.py $(SS_LIBS) FORCE
 	$(call write-stamp,$(ECO))
 
@@ -36,9 +53,11 @@ $(ECO_DIR)/edits.tcl: $(ECO_DIR)/edits.sha256
 	python3 -B scripts/eco_netlist.py --routed $(ECO_BASE_DIR)/final.v --patched $(SYNTH_NETLIST) \
 	    --changed $(ECO_DIR)/changed.txt --patch $(ECO_PATCH) --lib $(SS_LIBS) --macro $(MACROS) \
 	    --prefix $(ECO) --tcl $@ --nets $(ECO_DIR)/nets.txt --loaded $(ECO_DIR)/loaded.txt \
-	    --verilog $(ECO_DIR)/edited.v --report $(ECO_DIR)/netlist.txt
+	    --verilog $(ECO_DIR)/edited.v --report $(ECO_DIR)/netlist.txt --def $(ECO_BASE_DIR)/final.def \
+	    $(if $(ECO_BRANCH),--branch $(ECO_BRANCH))
 
-$(ECO_DIR)/nets.txt $(ECO_DIR)/loaded.txt $(ECO_DIR)/netlist.txt $(ECO_DIR)/edited.v: $(ECO_DIR)/edits.tcl
+$(ECO_DIR)/nets.txt $(ECO_DIR)/loaded.txt $(ECO_DIR)/netlist.txt $(ECO_DIR)/edited.v $(ECO_BRANCH): \
+        $(ECO_DIR)/edits.tcl
 
 $(ECO_DIR)/proved: $(ECO_DIR)/edits.tcl
 	rm -f $@
@@ -49,12 +68,13 @@ $(ECO_DIR)/proved: $(ECO_DIR)/edits.tcl
 # The filler goes, the edits are made, and the new cells are placed with every other cell locked.
 $(ECO_DIR)/inputs.sha256: $(ECO_DIR)/proved $(ECO_DIR)/edits.tcl $(ECO_BASE_DIR)/final.odb flow/eco.tcl scripts/eco_sites.py flow/stage.tcl \
         $(LAYOUT_HOOKS) FORCE
-	$(call write-stamp,$(TOOL_VERSIONS) $(FILL_CELLS) $(ECO_CELL_PADDING) $(ECO_LONG_NET))
+	$(call write-stamp,$(TOOL_VERSIONS) $(FILL_CELLS) $(ECO_CELL_PADDING) $(ECO_LONG_NET) $(ECO_METAL_ONLY))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
 	rm -f $@
 	$(LATE_ENV) ECO=$(ECO) ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(ECO_BASE_DIR)/final.odb ECO_EDITS=$(ECO_DIR)/edits.tcl \
-	    ECO_NETS=$(ECO_DIR)/nets.txt $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    ECO_NETS=$(ECO_DIR)/nets.txt ECO_BRANCH=$(ECO_BRANCH) ECO_METAL_ONLY=$(ECO_METAL_ONLY) \
+	    $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	    || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	grep -E '^eco: [0-9]|^\[INFO DPL' $(ECO_DIR)/eco.log
 
@@ -62,16 +82,27 @@ $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb
 
 # ROUTING OF THE CHANGED NETS
 # In a session from the DEF the held nets' wires become fixed special wiring, the changed nets are
-# routed, and their wiring is spliced into the edited DEF, whose other lines stay as they were.
-$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_DIR)/eco.def $(ECO_DIR)/nets.txt flow/eco_route.tcl scripts/eco_splice.py \
-        $(LAYOUT_LEFS) FORCE
-	$(call write-stamp,$(TOOL_VERSIONS) $(MIN_ROUTING_LAYER) $(ECO_MAX_ROUTING_LAYER) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS))
+# routed, and their wiring is spliced into the edited DEF, whose other lines stay as they were. The top
+# layers are tried in the order that ECO_TOP_LAYERS gives, lowest first, and the first that routes
+# every net without a violation is kept, each try with its own log.
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_DIR)/eco.def $(ECO_DIR)/nets.txt $(ECO_BRANCH) flow/eco_route.tcl \
+        scripts/eco_splice.py $(LAYOUT_LEFS) FORCE
+	$(call write-stamp,$(TOOL_VERSIONS) $(MIN_ROUTING_LAYER) $(ECO_TOP_LAYERS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS))
 
 $(ECO_ROUTE_DIR)/routed.def: $(ECO_ROUTE_DIR)/inputs.sha256
-	rm -f $@
-	ECO_DEF_IN=$(ECO_DIR)/eco.def ECO_NETS=$(ECO_DIR)/nets.txt ECO_SCRATCH=$(ECO_ROUTE_DIR) THREADS=$(ROUTE_THREADS) \
-	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(PNR_RUN) flow/eco_route.tcl \
-	    > $(ECO_ROUTE_DIR)/route.log 2>&1 || { tail -30 $(ECO_ROUTE_DIR)/route.log; exit 1; }
+	rm -f $@ $(ECO_ROUTE_DIR)/top_layer.txt
+	@for top in $(ECO_TOP_LAYERS); do \
+	    echo "routing the changed nets up to $$top, log in $(ECO_ROUTE_DIR)/route_$$top.log"; \
+	    if ECO_DEF_IN=$(ECO_DIR)/eco.def ECO_NETS=$(ECO_DIR)/nets.txt ECO_BRANCH=$(ECO_BRANCH) \
+	        ECO_SCRATCH=$(ECO_ROUTE_DIR) ECO_MAX_ROUTING_LAYER=$$top THREADS=$(ROUTE_THREADS) TECH_LEF=$(TECH_LEF) \
+	        CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(PNR_RUN) flow/eco_route.tcl > $(ECO_ROUTE_DIR)/route_$$top.log 2>&1; then \
+	        echo $$top > $(ECO_ROUTE_DIR)/top_layer.txt; \
+	        cp $(ECO_ROUTE_DIR)/route_$$top.log $(ECO_ROUTE_DIR)/route.log; \
+	        break; \
+	    fi; \
+	    grep '^eco_route:\|^Error' $(ECO_ROUTE_DIR)/route_$$top.log | tail -4; \
+	done; \
+	test -s $(ECO_ROUTE_DIR)/top_layer.txt || { echo "eco_route: no top layer of $(ECO_TOP_LAYERS) routes the changed nets"; exit 1; }
 	grep '^eco_route:' $(ECO_ROUTE_DIR)/route.log
 	python3 -B scripts/eco_splice.py --patched $(ECO_DIR)/eco.def --routed $(ECO_ROUTE_DIR)/scratch.def \
 	    --nets $(ECO_DIR)/nets.txt --out $@
@@ -123,3 +154,14 @@ doc/layout_$(VARIANT)_area.png: $(FINAL_DIR)/final.def $(ECO_DIR)/nets.txt scrip
 	PICTURE_WIDTH=640 $(ECO_PICTURE_RUN) scripts/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 	grep '^eco-picture:' $(ECO_DIR)/picture.log
+
+# UNCHANGED LAYERS
+# The metal and via layers that the ECO leaves as the base layout has them, for the [frozen] layers list
+# of a change of the metal layers alone: all but those of the old and new wiring of every net whose
+# wiring changed.
+.PHONY: eco-layers
+eco-layers: $(ECO_DIR)/layers.txt
+
+$(ECO_DIR)/layers.txt: $(FINAL_DIR)/final.def $(ECO_BASE_DIR)/final.def scripts/eco_layers.py
+	python3 -B scripts/eco_layers.py --tech $(TECH_LEF) --before $(ECO_BASE_DIR)/final.def --after $(FINAL_DIR)/final.def \
+	    --out $@

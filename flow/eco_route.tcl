@@ -21,6 +21,19 @@ foreach line $lines {
     }
 }
 set names [lsort -unique $names]
+
+# Old nets that only gain pins, each with its new pins.
+set branches {}
+if {[info exists ::env(ECO_BRANCH)] && $::env(ECO_BRANCH) ne ""} {
+    set stream [open $::env(ECO_BRANCH)]
+    foreach line [split [string trim [read $stream]] \n] {
+        if {[llength $line] > 1} {
+            dict set branches [lindex $line 0] [lrange $line 1 end]
+        }
+    }
+    close $stream
+}
+
 set routed_nets {}
 set dropped 0
 foreach name $names {
@@ -31,7 +44,11 @@ foreach name $names {
     if {[$net isSpecial]} {
         error "eco_route: net $name is a special net"
     }
-    if {[$net getWire] ne "NULL"} {
+    if {[dict exists $branches $name]} {
+        if {[$net getWire] eq "NULL"} {
+            error "eco_route: net $name is to get a branch but has no wiring"
+        }
+    } elseif {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr dropped
     }
@@ -150,6 +167,77 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $trunk_nets held nets under a non-default rule, kept clear by [llength $blockages] blockages"
 
+# BRANCHES
+# A net that only gains pins keeps its wiring and gets a branch from its new pins to the old pin nearest
+# them. For the time of the routing the new pins and that old pin move to a net of their own, which
+# also takes the old wiring as its special wiring, so that the branch may end on it. The branch is added
+# to the old net's wiring afterwards.
+set branch_nets {}
+foreach {name new_pins} $branches {
+    set net [$block findNet $name]
+    set new_iterms {}
+    set xs {}
+    set ys {}
+    foreach entry $new_pins {
+        set slash [string last / $entry]
+        set inst [$block findInst [string range $entry 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} [string range $entry 0 [expr {$slash - 1}]]]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco_route: no instance for the new pin $entry of $name"
+        }
+        set iterm [$inst findITerm [string range $entry [expr {$slash + 1}] end]]
+        if {[$iterm getNet] ne $net} {
+            error "eco_route: $entry is not on $name"
+        }
+        lappend new_iterms $iterm
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set junction ""
+    set nearest ""
+    foreach iterm [$net getITerms] {
+        if {[lsearch -exact $new_iterms $iterm] >= 0} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set junction $iterm
+        }
+    }
+    if {$junction eq ""} {
+        error "eco_route: net $name has no old pin"
+    }
+    set branch [odb::dbNet_create $block eco_branch_[dict size $branch_nets]]
+    foreach iterm [concat $new_iterms [list $junction]] {
+        $iterm connect $branch
+    }
+    set wire [$net getWire]
+    set special_wire [odb::dbSWire_create $branch ROUTED]
+    foreach shape [wire_shapes $wire] {
+        odb::dbSBox_create $special_wire {*}$shape NONE
+    }
+    $wire detach
+    $net setSpecial
+    dict set branch_nets $net [list $branch $wire $new_iterms $junction]
+    dict set routed_nets $branch 1
+    dict unset routed_nets $net
+    puts [format "eco_route: %s gets a branch from %d new pins to %s/%s, %.1f um from their centre" $name \
+        [llength $new_iterms] [[$junction getInst] getName] [[$junction getMTerm] getName] [expr {$nearest / 1000.0}]]
+}
+set route_names {}
+dict for {net flag} $routed_nets {
+    lappend route_names [$net getName]
+}
+
 # HELD NETS
 # Every other wired net becomes special, with its shapes as special boxes, because the router moves
 # regular wires whatever their type. Each regular wire is detached, to be attached again after routing,
@@ -186,7 +274,7 @@ puts "eco_route: [dict size $held] nets held as special wiring, $held_shapes sha
 # ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $::env(CLOCK_TRUNK_LAYERS)
 set cell_count [llength [$block getInsts]]
-set_nets_to_route $names
+set_nets_to_route $route_names
 global_route -congestion_report_file $scratch/congestion.rpt
 detailed_route -output_drc $scratch/drc.rpt -verbose 1
 
@@ -211,6 +299,33 @@ puts "eco_route: $violations router violations on the routed nets, $all_violatio
 # HELD NETS BACK
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
+}
+
+# Each branch joins its old net's wiring, and the pins go back.
+set branch_length 0
+dict for {net kept} $branch_nets {
+    lassign $kept branch wire new_iterms junction
+    foreach special_wire [$branch getSWires] {
+        odb::dbSWire_destroy $special_wire
+    }
+    $net clearSpecial
+    $wire attach $net
+    set branch_wire [$branch getWire]
+    if {$branch_wire eq "NULL"} {
+        error "eco_route: the branch of [$net getName] was not routed"
+    }
+    set branch_length [expr {$branch_length + [$branch_wire getLength]}]
+    $wire append $branch_wire
+    foreach iterm [concat $new_iterms [list $junction]] {
+        $iterm connect $net
+    }
+    odb::dbNet_destroy $branch
+    dict unset routed_nets $branch
+    dict set routed_nets $net 1
+}
+if {[dict size $branch_nets]} {
+    puts [format "eco_route: %d branches added to old wiring, %.1f um" [dict size $branch_nets] \
+        [expr {double($branch_length) / [$block getDbUnitsPerMicron]}]]
 }
 set moved {}
 dict for {net kept} $held {

@@ -249,12 +249,15 @@ class Netlist:
 
 # PATCH
 # The patch is a short gate-level description: terms are nets that the routed netlist already carries,
-# found by their function of named registers, cells are new gates, and inputs name the register whose
-# D pin each new net drives. old(REGISTER) is the net on that register's D pin before the patch.
+# found by their function of named registers and input ports, cells are new gates, spares are gates
+# taken from the layout's spare sets, and inputs name the register whose D pin each new net drives.
+# old(REGISTER) is the net on that register's D pin before the patch, and net(INSTANCE/PIN) the net on
+# a pin. A term net that feeds an instance named after an avoid line is taken only if no other does.
 def read_patch(path):
     terms = {}
     cells = []
     inputs = []
+    avoid = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         line = line.split("#")[0].strip()
         if not line:
@@ -264,17 +267,24 @@ def read_patch(path):
         if kind == "term":
             name, _, text = rest.partition(" ")
             terms[name] = Expression(text.strip(), f"{path}:{number}")
-        elif kind == "cell":
+        elif kind in ("cell", "spare"):
             name, master, *connections = rest.split()
+            spare_kind = None
+            if kind == "spare":
+                if not connections or connections[0] not in ("wide", "general"):
+                    sys.exit(f"eco: {path}:{number}: a spare names its kind of set, wide or general")
+                spare_kind = connections.pop(0)
             if any("=" not in connection for connection in connections):
                 sys.exit(f"eco: {path}:{number}: connections are written PIN=NET")
-            cells.append((name, master, dict(connection.split("=", 1) for connection in connections)))
+            cells.append((name, master, dict(connection.split("=", 1) for connection in connections), spare_kind))
+        elif kind == "avoid":
+            avoid.append(rest)
         elif kind == "input":
             register, source = rest.split()
             inputs.append((register, source))
         else:
             sys.exit(f"eco: {path}:{number}: unread line")
-    return terms, cells, inputs
+    return terms, cells, inputs, avoid
 
 
 TOKEN = re.compile(r"\s*(?:(?P<number>0x[0-9a-fA-F]+|\d+)|(?P<name>[A-Za-z_][\w.]*(?:\[\d+\])?)|(?P<operator>==|[!&|()]))")
@@ -388,6 +398,20 @@ def exhaustive_words(keys):
     return words, full
 
 
+def read_places(path):
+    """Cell origins in um from a DEF, by the netlist's names."""
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    start = re.search(r"^COMPONENTS\s+\d+\s*;", text, re.M)
+    if not start:
+        sys.exit(f"eco: {path} has no COMPONENTS")
+    places = {}
+    for match in re.finditer(r"-\s+(\S+)\s+\S+[^;]*?\+\s+(?:PLACED|FIXED|FIRM|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             text[start.end():text.index("END COMPONENTS", start.end())]):
+        places[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return places
+
+
 def verilog_name(netlist, net):
     if net in netlist.tokens:
         return netlist.tokens[net]
@@ -411,17 +435,19 @@ def main():
     parser.add_argument("--loaded", required=True, help="old nets that gain a load")
     parser.add_argument("--verilog", required=True, help="edited netlist")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--def", dest="def_file", help="routed layout, for the places of spares and registers")
+    parser.add_argument("--branch", help="old nets that only gain pins, one a line")
     args = parser.parse_args()
 
     # LIBRARY AND NETLISTS
     masters = set()
     for path in (args.routed, args.patched):
         masters |= set(re.findall(r"^\s*(\w+_ASAP7_\w+|\w+)\s+\\?\S+\s*\(", Path(path).read_text(), re.M))
-    terms, patch_cells, inputs = read_patch(args.patch)
-    masters |= {master for _, master, _ in patch_cells}
+    terms, patch_cells, inputs, avoid = read_patch(args.patch)
+    masters |= {master for _, master, _, _ in patch_cells}
     bodies = read_cells(args.lib, masters)
     cells = {name: Cell(name, body, name in args.macro) for name, body in bodies.items()}
-    unknown = sorted({master for _, master, _ in patch_cells} - set(cells))
+    unknown = sorted({master for _, master, _, _ in patch_cells} - set(cells))
     if unknown:
         sys.exit(f"eco: no library cell {', '.join(unknown)}")
     held = dict(entry.split("=") for entry in args.hold)
@@ -460,6 +486,8 @@ def main():
     # A register's value is its D input. The flops keep the inverse in their state, which the library's
     # next-state function shows.
     def inverted_state(register):
+        if register not in routed_flops:
+            return False
         master, _ = routed.instances[routed_flops[register]]
         cell = cells[master]
         values = {pin: 0 for pin in cell.inputs}
@@ -510,13 +538,54 @@ def main():
         found = re.search(r"x(\d+)", master.split("_")[0])
         return int(found.group(1)) if found else 0
 
+    # Nets that feed an avoided instance, through gates, back to the registers and ports.
+    avoided = set()
+    pending = [net for instance, (master, pins) in routed.instances.items()
+               if any(instance.startswith(prefix) for prefix in avoid)
+               for pin, net in pins.items() if pin not in routed.cells[master].outputs
+               and pin.split("[")[0] not in routed.cells[master].output_buses]
+    while pending:
+        net = pending.pop()
+        if net in avoided:
+            continue
+        avoided.add(net)
+        if net in routed.variables or net not in routed.drivers:
+            continue
+        instance, _ = routed.drivers[net]
+        master, pins = routed.instances[instance]
+        if routed.cells[master].kind == "logic":
+            pending.extend(pins[pin] for pin in routed.cells[master].inputs if pin in pins)
+    if avoid and not avoided:
+        sys.exit(f"eco: no net feeds {', '.join(avoid)}")
+
+    # PLACES
+    # A patch of spares is made in the metal layers alone, so its terms are also ranked by the distance
+    # from their driver to the registers that the patch feeds.
+    spares_used = any(kind for _, _, _, kind in patch_cells)
+    places = {}
+    if args.def_file:
+        places = read_places(args.def_file)
+    elif spares_used:
+        sys.exit("eco: a patch of spares needs the routed layout (--def)")
+    patched_places = [places[routed_flops[register]] for register, _ in inputs if routed_flops[register] in places]
+    patch_centre = (sum(x for x, _ in patched_places) / len(patched_places),
+                    sum(y for _, y in patched_places) / len(patched_places)) if patched_places else None
+
+    def distance(net):
+        if not spares_used or patch_centre is None or net not in routed.drivers:
+            return 0
+        place = places.get(routed.drivers[net][0])
+        if place is None:
+            return 0
+        return round(abs(place[0] - patch_centre[0]) + abs(place[1] - patch_centre[1]))
+
     term_nets = {}
     report_terms = []
     for name, expression in terms.items():
         keys = sorted(expression.keys(buses))
-        unknown = [key for key in keys if key not in routed_flops]
+        unknown = [key for key in keys if key not in routed_flops and routed.ports.get(key) != "input"]
         if unknown:
-            sys.exit(f"eco: term {name}: no register {', '.join(unknown)}")
+            sys.exit(f"eco: term {name}: no register or input port {', '.join(unknown)}")
         if len(keys) > EXHAUSTIVE_LIMIT:
             sys.exit(f"eco: term {name} has {len(keys)} registers, more than {EXHAUSTIVE_LIMIT}")
         words, full = exhaustive_words(keys)
@@ -527,17 +596,20 @@ def main():
                    if routed.evaluate(net, values, words.__getitem__, full) == target]
         if not matches:
             sys.exit(f"eco: term {name} ({expression.text}) is carried by no net of the routed netlist")
-        matches.sort(key=lambda net: (net in routed.variables, net not in old_cone, -drive(net),
-                                      len(routed.loads.get(net, [])), net))
+        matches.sort(key=lambda net: (net in avoided, net in routed.variables, net not in old_cone, distance(net),
+                                      -drive(net), len(routed.loads.get(net, [])), net))
         term_nets[name] = matches[0]
-        report_terms.append(f"term {name} = {matches[0]} ({len(routed.loads.get(matches[0], []))} loads), "
-                            f"also {' '.join(matches[1:6]) or 'none'}")
+        report_terms.append(f"term {name} = {matches[0]} ({len(routed.loads.get(matches[0], []))} loads"
+                            + (f", {distance(matches[0])} um from the patched registers" if spares_used else "")
+                            + (", feeds an avoided instance" if matches[0] in avoided else "")
+                            + f"), also {' '.join(matches[1:6]) or 'none'}")
 
     # EDITS
     before = {net: set(loads) for net, loads in routed.loads.items()}
+    before_drivers = dict(routed.drivers)
     new_cells = []
     new_nets = {}
-    for name, master, connections in patch_cells:
+    for name, master, connections, spare_kind in patch_cells:
         cell = cells[master]
         if cell.kind != "logic" or len(cell.outputs) != 1:
             sys.exit(f"eco: cell {name}: {master} is not a gate with one output")
@@ -551,22 +623,120 @@ def main():
             if match.group(1) not in old_inputs:
                 sys.exit(f"eco: {place}: {match.group(1)} is not a changed register")
             return old_inputs[match.group(1)]
+        match = re.fullmatch(r"net\((.+)/(\w+)\)", reference)
+        if match:
+            instance, pin = match.groups()
+            if instance not in routed.instances or pin not in routed.instances[instance][1]:
+                sys.exit(f"eco: {place}: no pin {instance}/{pin}")
+            return routed.instances[instance][1][pin]
         if reference in term_nets:
             return term_nets[reference]
         if reference in new_nets:
             return new_nets[reference]
         sys.exit(f"eco: {place}: no term or cell {reference}")
 
-    for name, master, connections in patch_cells:
-        instance = f"{args.prefix}_cell_{name}"
+    # SPARES
+    # Each spare of the patch is the nearest unused gate of its master: those of the register-width kind
+    # all from the one such set nearest the registers that they feed, those of the general kind from any
+    # general set. A spare is unused while every input is held by a tie cell.
+    chosen = {}
+    spare_cells = [(name, master, kind) for name, master, _, kind in patch_cells if kind]
+    if spare_cells:
+        spare_sets = defaultdict(dict)
+        for instance, (master, pins) in routed.instances.items():
+            match = re.fullmatch(r"spare_((general|wide)\d+)_\w+", instance)
+            if match and cells[master].kind == "logic" and cells[master].inputs:
+                spare_sets[match.group(1)][instance] = master
+        if not spare_sets:
+            sys.exit("eco: the layout holds no spare sets")
+
+        def unused(instance):
+            master, pins = routed.instances[instance]
+            for pin in cells[master].inputs:
+                driver = routed.drivers.get(pins.get(pin))
+                if driver is None or cells[routed.instances[driver[0]][0]].inputs:
+                    return False
+            return True
+
+        def place_of(instance):
+            if instance not in places:
+                sys.exit(f"eco: {instance} is not placed in {args.def_file}")
+            return places[instance]
+
+        targets = {}
+        for register, source in inputs:
+            if source in new_nets:
+                targets.setdefault(source, []).append(place_of(routed_flops[register]))
+        for _ in range(len(patch_cells)):
+            for name, master, connections, kind in patch_cells:
+                for pin, reference in connections.items():
+                    if reference in new_nets and name in targets:
+                        targets.setdefault(reference, []).extend(targets[name])
+        centres = {}
+        for name, points in targets.items():
+            centres[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        missing = [name for name, _, _ in spare_cells if name not in centres]
+        if missing:
+            sys.exit(f"eco: spares {', '.join(missing)} feed no patched register")
+
+        def manhattan(a, b):
+            return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+        wide = [(name, master) for name, master, kind in spare_cells if kind == "wide"]
+        if wide:
+            needed = Counter(master for _, master in wide)
+            middle = (sum(centres[name][0] for name, _ in wide) / len(wide),
+                      sum(centres[name][1] for name, _ in wide) / len(wide))
+            candidates = []
+            for set_name, members in spare_sets.items():
+                if not set_name.startswith("wide"):
+                    continue
+                free = Counter(master for instance, master in members.items() if unused(instance))
+                if all(free[master] >= count for master, count in needed.items()):
+                    points = [place_of(instance) for instance in members]
+                    centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+                    candidates.append((manhattan(centre, middle), set_name))
+            if not candidates:
+                sys.exit(f"eco: no register-width set has {dict(needed)} unused")
+            _, set_name = min(candidates)
+            for name, master in sorted(wide):
+                free = [instance for instance, kind in spare_sets[set_name].items()
+                        if kind == master and unused(instance) and instance not in chosen.values()]
+                chosen[name] = min(free, key=lambda instance: (manhattan(place_of(instance), centres[name]), instance))
+        for name, master, kind in spare_cells:
+            if kind != "general":
+                continue
+            free = [instance for set_name, members in spare_sets.items() if set_name.startswith("general")
+                    for instance, kind_master in members.items()
+                    if kind_master == master and unused(instance) and instance not in chosen.values()]
+            if not free:
+                sys.exit(f"eco: no unused general spare {master}")
+            chosen[name] = min(free, key=lambda instance: (manhattan(place_of(instance), centres[name]), instance))
+
+    taken = []
+    for name, master, connections, kind in patch_cells:
         output = next(iter(cells[master].outputs))
         pins = {pin: resolve(reference, f"cell {name}") for pin, reference in connections.items()}
+        if kind:
+            instance = chosen[name]
+            spare_master, old_pins = routed.instances[instance]
+            if spare_master != master:
+                sys.exit(f"eco: spare {instance} is {spare_master}, not {master}")
+            for pin, net in old_pins.items():
+                if pin in cells[master].inputs:
+                    routed.loads[net].remove((instance, pin))
+        else:
+            instance = f"{args.prefix}_cell_{name}"
         for pin, net in pins.items():
             routed.loads[net].append((instance, pin))
         pins[output] = new_nets[name]
         routed.instances[instance] = (master, pins)
         routed.drivers[new_nets[name]] = (instance, output)
-        new_cells.append((instance, master, pins))
+        if kind:
+            distance_um = abs(places[instance][0] - centres[name][0]) + abs(places[instance][1] - centres[name][1])
+            taken.append((instance, master, pins, name, distance_um))
+        else:
+            new_cells.append((instance, master, pins))
     reconnect = []
     for register, source in inputs:
         flop = routed_flops[register]
@@ -610,6 +780,10 @@ def main():
                if net not in created and set(loads) != before.get(net, set())}
     rerouted = sorted(created | altered)
     loaded = sorted(net for net in altered if set(routed.loads[net]) - before.get(net, set()))
+    # An old net that only gains pins keeps its wiring and gets a branch; one that loses a pin is routed
+    # again whole.
+    branched = sorted(net for net in altered if before.get(net, set()) <= set(routed.loads[net])
+                      and before_drivers.get(net) == routed.drivers.get(net))
 
     # ODB EDITS
     def tcl_name(name):
@@ -622,7 +796,9 @@ def main():
         lines.append(f"eco_net {tcl_name(net)}")
     for instance, master, pins in new_cells:
         lines.append(f"eco_cell {tcl_name(instance)} {master}")
-    for instance, master, pins in new_cells:
+    for instance, master, pins, _, _ in taken:
+        lines.append(f"eco_take {tcl_name(instance)}")
+    for instance, master, pins in new_cells + [entry[:3] for entry in taken]:
         for pin, net in sorted(pins.items()):
             lines.append(f"eco_connect {tcl_name(instance)} {pin} {tcl_name(net)}")
     for flop, old, net in reconnect:
@@ -630,6 +806,10 @@ def main():
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     Path(args.nets).write_text("".join(net + "\n" for net in rerouted))
     Path(args.loaded).write_text("".join(net + "\n" for net in loaded))
+    if args.branch:
+        Path(args.branch).write_text("".join(
+            f"{net} " + " ".join(f"{instance}/{pin}" for instance, pin in sorted(set(routed.loads[net]) - before[net]))
+            + "\n" for net in branched))
 
     # EDITED NETLIST
     # The routed netlist's text with the register inputs moved and the new cells added, for the proof
@@ -647,6 +827,14 @@ def main():
         if count != 1:
             sys.exit(f"eco: {flop} has {count} D connections in {args.routed}")
         text = text[:start] + statement + text[end:]
+    for instance, master, pins, _, _ in taken:
+        found = list(re.finditer(r"(?<=\s)" + re.escape(master) + r"\s+" + re.escape(instance) + r"\s*\(", text))
+        if len(found) != 1:
+            sys.exit(f"eco: spare {instance} found {len(found)} times in {args.routed}")
+        start = found[0].start()
+        end = text.index(";", start)
+        connections = ",\n    ".join(f".{pin}({verilog_name(routed, net)})" for pin, net in sorted(pins.items()))
+        text = text[:start] + f"{master} {instance} ({connections})" + text[end:]
     # The new wires are declared ahead of their first use, right after the port list.
     module = re.search(r"\bmodule\s+%s\b" % re.escape(args.top), text)
     header = text.index(";", module.end()) + 1
@@ -664,11 +852,16 @@ def main():
     report = [
         f"eco: {len(changed)} changed registers: {' '.join(sorted(changed))}",
         f"eco: {len(reconnect)} register inputs reconnected",
-        f"eco: {len(new_cells)} cells added: " + ", ".join(f"{n} {m}" for m, n in sorted(added_by_master.items())),
+        f"eco: {len(new_cells)} cells added" + (": " if new_cells else "")
+        + ", ".join(f"{n} {m}" for m, n in sorted(added_by_master.items())),
+        f"eco: {len(taken)} spares taken" + (": " if taken else "")
+        + ", ".join(f"{instance} as {name} {distance_um:.1f} um from its registers"
+                    for instance, _, _, name, distance_um in taken),
         "eco: 0 cells removed, 0 cells resized",
         f"eco: {len(rerouted) + len(deleted)} nets changed: {len(created)} created, {len(deleted)} deleted, "
         f"{len(altered)} gain or lose a pin",
-        f"eco: {len(loaded)} old nets gain a load",
+        f"eco: {len(loaded)} old nets gain a load"
+        + (f", {len(branched)} of them only gain pins and get a branch" if args.branch else ""),
     ]
     report += report_terms
     report += [f"added {instance} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
@@ -677,7 +870,7 @@ def main():
     report += [f"loaded {net}" for net in loaded]
     report += [f"rerouted {net}" for net in rerouted]
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:6 + len(report_terms)]))
+    print("\n".join(report[:7 + len(report_terms)]))
     return 0
 
 

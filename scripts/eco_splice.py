@@ -58,6 +58,13 @@ def head(statement):
     return statement[:found.start()] if found else statement.rstrip().removesuffix(";")
 
 
+# A net's name, attributes and pins, the pins in any order, since a branch moves them and back.
+def connections(statement):
+    pins = sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement))
+    rest = re.sub(r"\(\s*\S+\s+\S+\s*\)", " ", statement).split()
+    return rest, pins
+
+
 # Via names in a net's wiring: a word after a point, or after a point's mask number.
 def vias_used(statement):
     found = ROUTING.search(statement)
@@ -108,7 +115,7 @@ def main():
         statement = text(scratch, scratch_nets[name])
         if not re.search(r"\+ ROUTED\b", statement):
             raise Refused(f"net {name} has no wiring in {args.routed}")
-        if head(statement).split() != head(text(patched, patched_nets[name])).split():
+        if connections(head(statement)) != connections(head(text(patched, patched_nets[name]))):
             raise Refused(f"net {name} has other connections in {args.routed}")
 
     # Vias of the new wiring must be the technology's or defined alike in both DEFs.
