@@ -79,9 +79,12 @@ endif
 
 # CHECKS
 # The placed pins of B0 and of the fast grade are also compared with their reference's. Both parts run,
-# and the target fails if either did. An ECO is checked on its routed layout, as B0's outline.
+# and the target fails if either did. An ECO is checked on its routed layout, as B0's outline. The levels
+# with spare cells also run the spare check on their own routed layout, so there the target needs the
+# final stage.
 CHECK_VARIANT = $(if $(ECO),b0,$(VARIANT))
 FLOORPLAN_CHECK_DEF = $(if $(ECO),$(LAYOUT_DIR)/final/final.def,$(PLACE_DIR)/place.def)
+spare_level = $(filter b0 b0_fast b0_eco%,$(VARIANT))
 
 floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	@echo "floorplan-check: $(FLOORPLAN_CHECK_DEF)"
@@ -90,7 +93,8 @@ floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	    --lef $(LAYOUT_LEFS) --config flow/config.mk --variant $(CHECK_VARIANT) || failed=1; \
 	$(if $(filter-out a0,$(VARIANT)),$(MAKE) --no-print-directory pin-compare \
 	    PIN_COMPARE_REFERENCE=$(REFERENCE_LAYOUT_DIR)/$(if $(ECO),final/final.def,place/place.def) \
-	    PIN_COMPARE_DEF=$(FLOORPLAN_CHECK_DEF) || failed=1;) \
+	    PIN_COMPARE_DEF=$(FLOORPLAN_CHECK_DEF) || failed=1; \
+	    $(if $(spare_level),$(MAKE) --no-print-directory spare-check || failed=1;)) \
 	exit $$failed
 
 # PIN COMPARISON
@@ -106,6 +110,21 @@ pin_compare_moved = $(if $(fast_grade),,--moved-edge east)
 pin-compare: $(PIN_COMPARE_REFERENCE) $(PIN_COMPARE_DEF) scripts/compare_pins.py
 	python3 -B scripts/compare_pins.py --reference $(PIN_COMPARE_REFERENCE) --candidate $(PIN_COMPARE_DEF) \
 	    --names $(pin_compare_names) $(pin_compare_moved)
+
+# SPARE CELLS
+# The spare sets of the routed layout: complete sets, their reach to every register outside the macro
+# channels, and free M2 tracks over every spare input. SPARE_CHECK_DEF names another DEF, and
+# SPARE_CHECK_DROP reads the layout without one set, for a check that must fail, such as
+#     make spare-check VARIANT=b0 SPARE_CHECK_DROP=general0
+SPARE_CHECK_DEF ?= $(FINAL_DIR)/final.def
+SPARE_CHECK_DROP ?=
+SPARE_REACH = 20
+SPARE_FREE_TRACKS = 1
+
+.PHONY: spare-check
+spare-check: $(SPARE_CHECK_DEF) scripts/check_spares.py
+	python3 -B scripts/check_spares.py --def $(SPARE_CHECK_DEF) --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
+	    --min-free-tracks $(SPARE_FREE_TRACKS) $(if $(SPARE_CHECK_DROP),--drop-set $(SPARE_CHECK_DROP))
 
 # The comparisons and B0's chains need another outline's layout, which a make of that outline brings up
 # to date.
