@@ -135,6 +135,22 @@ $(BUILD)$(if $(filter a0,$(1)),,_$(1))/place/place.def $(BUILD)$(if $(filter a0,
 endef
 $(foreach other,$(filter-out $(VARIANT),a0 b0 b0_fast),$(eval $(call other-layout,$(other))))
 
+# SPARE MAP
+# The spare sets of the routed layout over its macros and channels, drawn by OpenROAD's viewer, which
+# draws without a display here.
+SPARE_MAP_DEF ?= $(FINAL_DIR)/final.def
+SPARE_MAP_RUN = QT_QPA_PLATFORM=offscreen $(or $(OPENROAD_GUI),openroad) -gui -no_init -exit
+
+.PHONY: spare-map
+spare-map: doc/spare_map_$(VARIANT).png
+
+doc/spare_map_$(VARIANT).png: $(SPARE_MAP_DEF) scripts/spare_map.tcl
+	@mkdir -p $(FINAL_DIR)
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(SPARE_MAP_DEF) PICTURE_PNG=$@ \
+	PICTURE_WIDTH=640 $(SPARE_MAP_RUN) scripts/spare_map.tcl > $(FINAL_DIR)/spare_map.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/spare_map.log; exit 1; }
+	grep '^spare-map:' $(FINAL_DIR)/spare_map.log
+
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage starts from the database of the one before and times setup at SS and hold at FF, in both
 # modes.
