@@ -142,7 +142,9 @@ off. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars, which compare the figures with that record. The two can't be
 given together. Other targets: `synth`, `place`, `cts`, `route`, `final`, `gds`, `handoff`, `handoff-all`, `bench`,
 `reset-state`, `equivalence`, `scan-sim`, `xprop`, `vt-check`, `clock-check`, `floorplan-check`, `pin-compare`,
-`worst-paths`, `layout-picture`, and for an ECO `eco-source`, `eco`, `eco-slack` and `eco-picture`. `build/` may be a link to a scratch folder.
+`spare-check`, `spare-map`, `worst-paths`, `layout-picture`, and for an ECO `eco-source`, `eco`, `eco-slack` and
+`eco-picture`. In B0, the fast grade and the ECO levels, `floorplan-check` also runs `spare-check` on the level's
+routed layout. `build/` may be a link to a scratch folder.
 
 ## Tools
 
