@@ -115,7 +115,7 @@ pin-compare: $(PIN_COMPARE_REFERENCE) $(PIN_COMPARE_DEF) scripts/compare_pins.py
 # The spare sets of the routed layout: complete sets, their reach to every register outside the macro
 # channels, and free M2 tracks over every spare input. SPARE_CHECK_DEF names another DEF, and
 # SPARE_CHECK_DROP reads the layout without one set, for a check that must fail, such as
-#     make spare-check VARIANT=b0 SPARE_CHECK_DROP=general0
+#     make spare-check VARIANT=b0 SPARE_CHECK_DROP=general36
 SPARE_CHECK_DEF ?= $(FINAL_DIR)/final.def
 SPARE_CHECK_DROP ?=
 SPARE_REACH = 20
