@@ -111,21 +111,6 @@ pin-compare: $(PIN_COMPARE_REFERENCE) $(PIN_COMPARE_DEF) scripts/compare_pins.py
 	python3 -B scripts/compare_pins.py --reference $(PIN_COMPARE_REFERENCE) --candidate $(PIN_COMPARE_DEF) \
 	    --names $(pin_compare_names) $(pin_compare_moved)
 
-# SPARE CELLS
-# The spare sets of the routed layout: complete sets, their reach to every register outside the macro
-# channels, and free M2 tracks over every spare input. SPARE_CHECK_DEF names another DEF, and
-# SPARE_CHECK_DROP reads the layout without one set, for a check that must fail, such as
-#     make spare-check VARIANT=b0 SPARE_CHECK_DROP=general36
-SPARE_CHECK_DEF ?= $(FINAL_DIR)/final.def
-SPARE_CHECK_DROP ?=
-SPARE_REACH = 20
-SPARE_FREE_TRACKS = 1
-
-.PHONY: spare-check
-spare-check: $(SPARE_CHECK_DEF) scripts/check_spares.py
-	python3 -B scripts/check_spares.py --def $(SPARE_CHECK_DEF) --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
-	    --min-free-tracks $(SPARE_FREE_TRACKS) $(if $(SPARE_CHECK_DROP),--drop-set $(SPARE_CHECK_DROP))
-
 # The comparisons and B0's chains need another outline's layout, which a make of that outline brings up
 # to date.
 define other-layout
@@ -134,22 +119,6 @@ $(BUILD)$(if $(filter a0,$(1)),,_$(1))/place/place.def $(BUILD)$(if $(filter a0,
 	$$(MAKE) --no-print-directory VARIANT=$(1) $$@
 endef
 $(foreach other,$(filter-out $(VARIANT),a0 b0 b0_fast),$(eval $(call other-layout,$(other))))
-
-# SPARE MAP
-# The spare sets of the routed layout over its macros and channels, drawn by OpenROAD's viewer, which
-# draws without a display here.
-SPARE_MAP_DEF ?= $(FINAL_DIR)/final.def
-SPARE_MAP_RUN = QT_QPA_PLATFORM=offscreen $(or $(OPENROAD_GUI),openroad) -gui -no_init -exit
-
-.PHONY: spare-map
-spare-map: doc/spare_map_$(VARIANT).png
-
-doc/spare_map_$(VARIANT).png: $(SPARE_MAP_DEF) scripts/spare_map.tcl
-	@mkdir -p $(FINAL_DIR)
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(SPARE_MAP_DEF) PICTURE_PNG=$@ \
-	PICTURE_WIDTH=640 $(SPARE_MAP_RUN) scripts/spare_map.tcl > $(FINAL_DIR)/spare_map.log 2>&1 \
-	    || { tail -20 $(FINAL_DIR)/spare_map.log; exit 1; }
-	grep '^spare-map:' $(FINAL_DIR)/spare_map.log
 
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage starts from the database of the one before and times setup at SS and hold at FF, in both
@@ -231,3 +200,34 @@ doc/layout_$(VARIANT).png: $(FINAL_DIR)/final.def scripts/layout_picture.tcl
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(FINAL_DIR)/final.def \
 	PICTURE_PNG=$@ PICTURE_WIDTH=480 $(PICTURE_RUN) scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# SPARE CELLS
+# The spare sets of the routed layout: complete sets, their reach to every register outside the macro
+# channels, and free M2 tracks over every spare input. SPARE_CHECK_DEF names another DEF, and
+# SPARE_CHECK_DROP reads the layout without one set, for a check that must fail, such as
+#     make spare-check VARIANT=b0 SPARE_CHECK_DROP=general36
+SPARE_CHECK_DEF ?= $(FINAL_DIR)/final.def
+SPARE_CHECK_DROP ?=
+SPARE_REACH = 20
+SPARE_FREE_TRACKS = 1
+
+.PHONY: spare-check
+spare-check: $(SPARE_CHECK_DEF) scripts/check_spares.py
+	python3 -B scripts/check_spares.py --def $(SPARE_CHECK_DEF) --lef $(LAYOUT_LEFS) --reach $(SPARE_REACH) \
+	    --min-free-tracks $(SPARE_FREE_TRACKS) $(if $(SPARE_CHECK_DROP),--drop-set $(SPARE_CHECK_DROP))
+
+# SPARE MAP
+# The spare sets of the routed layout over its macros and channels, drawn by OpenROAD's viewer, which
+# draws without a display here.
+SPARE_MAP_DEF ?= $(FINAL_DIR)/final.def
+SPARE_MAP_RUN = QT_QPA_PLATFORM=offscreen $(or $(OPENROAD_GUI),openroad) -gui -no_init -exit
+
+.PHONY: spare-map
+spare-map: doc/spare_map_$(VARIANT).png
+
+doc/spare_map_$(VARIANT).png: $(SPARE_MAP_DEF) scripts/spare_map.tcl
+	@mkdir -p $(FINAL_DIR)
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(SPARE_MAP_DEF) PICTURE_PNG=$@ \
+	PICTURE_WIDTH=640 $(SPARE_MAP_RUN) scripts/spare_map.tcl > $(FINAL_DIR)/spare_map.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/spare_map.log; exit 1; }
+	grep '^spare-map:' $(FINAL_DIR)/spare_map.log
