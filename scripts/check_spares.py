@@ -67,8 +67,9 @@ def read_lef(paths):
         master = None
         pin = None
         port_layer = None
+        skip = None
         quoted = False
-        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        for line in Path(path).read_text().splitlines():
             # LEF58 properties run over several lines inside quotes and repeat keywords such as SPACING.
             text = line.split("#")[0]
             if quoted or text.count('"') % 2:
@@ -78,6 +79,10 @@ def read_lef(paths):
             if not words:
                 continue
             key = words[0]
+            if skip is not None:
+                if key == "END" and words[1:] == [skip]:
+                    skip = None
+                continue
             if master is not None:
                 if key == "CLASS" and not master["class"]:
                     master["class"] = " ".join(words[1:])
@@ -132,8 +137,10 @@ def read_lef(paths):
                 via = vias.setdefault(words[1], [])
             elif key == "MACRO" and len(words) == 2:
                 master = masters.setdefault(words[1], {"class": "", "size": None, "pins": {}})
-            elif key == "VIARULE":
-                layer = None
+            elif key in ("VIARULE", "NONDEFAULTRULE", "SITE") and len(words) >= 2:
+                skip = words[1]
+            elif key in ("PROPERTYDEFINITIONS", "UNITS", "SPACING"):
+                skip = key
     for name in (PIN_LAYER, TRACK_LAYER):
         if name not in layers or "width" not in layers[name] or "spacing" not in layers[name]:
             raise InputError(f"the LEFs give no width and spacing for {name}")
@@ -151,7 +158,7 @@ def transform(shape, size, location, orientation):
             corners = [(y, width - x) for x, y in ((x0, y0), (x1, y1))]
         elif orientation == "W":
             corners = [(height - y, x) for x, y in ((x0, y0), (x1, y1))]
-        elif orientation == "FE":
+        elif orientation == "FW":
             corners = [(y, x) for x, y in ((x0, y0), (x1, y1))]
         else:
             corners = [(height - y, width - x) for x, y in ((x0, y0), (x1, y1))]
