@@ -588,7 +588,7 @@ def main():
     detail = ", ".join(f"{counts[kind]} {KIND_NAMES[kind]}" for kind in KINDS)
     faults = [f"{set_name(key)}: {'; '.join(problems)}" for key, problems in sorted(incomplete.items())]
     faults += [f"{name} has an unknown role" for name in sorted(unknown)]
-    report.result("sets", not faults, f"{detail} sets, " + (f"{len(faults)} faults, such as {faults[0]}" if faults
+    report.result("sets", not faults, f"{detail} sets, " + (f"{len(faults)} faulty, such as {faults[0]}" if faults
                                                             else "each complete with the right masters and tie nets"))
 
     # AREA
@@ -738,6 +738,8 @@ def main():
         for instance in roles.values():
             entry = components[instance]
             master = masters[entry["master"]]
+            if entry["location"] is None:
+                continue
             for pin, pin_info in sorted(master["pins"].items()):
                 if pin_info["direction"] != "INPUT" or pin_info["use"] != "SIGNAL":
                     continue
