@@ -68,9 +68,12 @@ FORCE:
 
 # ECO SOURCES
 # An ECO leaves the frozen RTL, model and bench as they are. Its patches, in eco/NAME, are applied in
-# order to a copy under the build folder, which the ECO's design description names.
+# order to a copy under the build folder, which the ECO's design description names. ECO 2 is made on
+# top of ECO 1, so its copy takes ECO 1's patches first.
 ECO_SOURCE = $(BUILD)_$(VARIANT)/source
-ECO_PATCHES = $(addprefix eco/$(ECO)/,rtl.patch model.patch bench.patch)
+eco_chain_eco2 = eco1 eco2
+ECO_CHAIN = $(or $(eco_chain_$(ECO)),$(ECO))
+ECO_PATCHES = $(foreach eco,$(ECO_CHAIN),$(addprefix eco/$(eco)/,rtl.patch model.patch bench.patch))
 ECO_ORIGINALS = $(wildcard rtl/*.sv tb/*.sv model/*.py)
 
 .PHONY: eco-source
