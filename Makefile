@@ -226,11 +226,12 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # The checks of every landing: the bench on the RTL and the reset-state bench, the flow through placement with its own stage
 # checks, equivalence of the placed netlist to the RTL, the early sign-off on the placed layout and
 # the floorplan and scan check, the early sign-off of the fast grade on its synthesized netlist, and the
-# model and the bench of B0 after ECO 1 on its patched copy.
+# model and the bench of B0 after ECO 1 and after ECO 2 on their patched copies.
 ci: model function-check reset-state place early-check floorplan-check
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early-check-fast VARIANT=b0_fast
 	$(MAKE) model eco-function-check VARIANT=b0_eco1
+	$(MAKE) model eco-function-check VARIANT=b0_eco2
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(THREADS)

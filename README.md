@@ -133,8 +133,8 @@ The test command, which CI runs from a clean clone, is:
 It runs the model's tests, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, the reset-state
 bench, the flow through placement with its stage checks, the early sign-off on the placed layout and on the fast
 grade's synthesized netlist, the floorplan and scan check, and equivalence of the placed netlist to the RTL. For
-B0 after ECO 1 it applies the patches to a copy and runs the patched model's tests and the sign-off checks `design`
-and `bench`. It leaves the ECO's layout and the rest of its sign-off to `make signoff VARIANT=b0_eco1`. `make signoff` builds A0 to GDS and its views and
+B0 after ECO 1, and for B0 after ECO 2, which takes ECO 1's patches before its own, it applies the patches to a copy
+and runs the patched model's tests and the sign-off checks `design` and `bench`. It leaves the ECO's layout and the rest of its sign-off to `make signoff VARIANT=b0_eco1`. `make signoff` builds A0 to GDS and its views and
 runs the whole sign-off and the own checks; `make signoff VARIANT=b0` does the same for B0, after A0's layout,
 against which B0 is frozen, and `make signoff VARIANT=b0_fast` for the fast grade, after B0's layout.
 `make eco VARIANT=b0_eco1` makes B0 after ECO 1 from B0's final layout, and `make signoff VARIANT=b0_eco1` signs it
