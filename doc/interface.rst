@@ -572,10 +572,10 @@ Address map
    * - 0x0000
      - ID
      - RO
-     - 0x47465501 (release 1.1), 0x47465502 (B0 after ECO 1)
+     - identity, by release (below)
    * - 0x0004
      - STATUS
-     - RO (release 1.1), RW (B0 after ECO 1)
+     - RO (release 1.1), RW (B0 after ECO 1 and B0 after ECO 2)
      - ``[4:0]`` lane count (16), ``[15:8]`` table time-outs since ``rst_n`` or the last clear, saturating at 255,
        other bits 0
    * - 0x0100 + 4p (p = 0 to 7)
@@ -593,11 +593,44 @@ Address map
      - RW
      - pattern bits ``[256m+32j+31:256m+32j]``, piece ``j`` of macro ``m``'s 256-bit word
 
-The POLY registers are 0 after ``rst_n``. The profile and pattern tables are undefined after power-up and keep
-their contents through both resets.
+The ID and the values that ``rst_n`` gives the POLY registers differ by release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - register
+     - release 1.1
+     - B0 after ECO 1
+     - B0 after ECO 2
+   * - ID
+     - 0x47465501
+     - 0x47465502
+     - 0x47465503
+   * - POLY 0 after ``rst_n``
+     - 0
+     - 0
+     - 0x001D100B
+   * - POLY 1 to 7 after ``rst_n``
+     - 0
+     - 0
+     - 0
+
+In B0 after ECO 2, POLY 0 comes out of ``rst_n`` holding x^8 + x^4 + x^3 + x^2 + 1 in ``[23:16]`` and
+x^16 + x^12 + x^3 + x + 1 in ``[15:0]``. Boot code can then check a Reed-Solomon codeword on polynomial 0 before
+the driver loads the polynomials. The same rules as for the other POLY registers apply:
+
+- ``rst_n`` sets POLY 0 to 0x001D100B and POLY 1 to 7 to 0. An operation on polynomial 0 dispatched in the first
+  cycle after the reset uses 0x001D100B.
+- ``axi_rst_n`` alone changes no POLY register, so a value written to POLY 0 stays.
+- A write with some byte strobes at 0 keeps those bytes of the old value. After ``rst_n`` the old value of POLY 0
+  is 0x001D100B, so a write to POLY 0 with only ``s_axi_wstrb[1]`` set to 1 and data 0x0000CC00 gives 0x001DCC0B.
+
+The profile and pattern tables are undefined after power-up and keep their contents through both resets.
 
 Release 1.1 is the function of A0 and the fast grade. B0 after ECO 1 differs from it only in the ID value and in
-the STATUS write below, and every other rule of this document holds for both.
+the STATUS write below. B0 after ECO 2 is B0 after ECO 1 with its own ID and POLY 0 reset value. Every other rule
+of this document holds for all three.
 
 SLVERR
 ------
@@ -741,7 +774,7 @@ each scan chain.
      - carry on
      - undefined
    * - POLY registers
-     - cleared to 0
+     - set to their values after ``rst_n`` (Address map)
      - kept
      - undefined
    * - time-out counter
@@ -791,15 +824,15 @@ After a scan shift, both resets are applied and the tables are loaded again befo
   twice, and one whose handshake falls on a seen edge has no effect at all. A staging write, and the piece that
   a commit stages, is merged into staging at the ``axi_clk`` edge after its acceptance, unless an edge from its
   first handshake to that one is seen, in which case staging is unchanged. A POLY write in flight leaves nothing,
-  since the reset clears the POLY registers.
+  since the reset sets every POLY register to its value after ``rst_n``.
 - A commit in flight is carried out at the first ``clk`` edge from ``A+4`` at which its macro is free (``A`` and
   free as in Table access and time-out), if that edge comes before ``t``, and otherwise not at all. It is never
   carried out at an edge at which ``rst_n`` is sampled 0, so the table word is wholly old or wholly new, and
   which one follows from the operations alone.
-- The POLY registers and the time-out counter are 0 after the reset unless a write was accepted after the last
-  seen edge. A read answered at or before edge ``t`` returns the value from before the reset. In B0 after ECO 1 a
-  STATUS write in flight at a seen edge ends with SLVERR and has no effect, and the count is 0 after the reset
-  in any case.
+- The POLY registers hold their values after ``rst_n`` (Address map), and the time-out counter 0, after the reset
+  unless a write to them was accepted after the last seen edge. A read answered at or before edge ``t`` returns
+  the value from before the reset. In B0 after ECO 1 a STATUS write in flight at a seen edge ends with SLVERR and
+  has no effect, and the count is 0 after the reset in any case.
 - The ready outputs are registers on ``axi_clk``, so they can still be 1 at the first seen edge. In the cycle
   after every seen edge, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0.
 - When no response is waiting, a transfer presented in the ``axi_clk`` cycle that begins at the first edge at
@@ -860,6 +893,23 @@ Reset cases that the testbench covers
        falling at and before the first edge at which ``axi_rst_n`` is sampled 0
      - SLVERR and no effect under ``rst_n``. Under ``axi_rst_n`` no response, and the count is 0 exactly when the
        clear fell at or before that edge. A STATUS write and read in the first cycle after each reset complete.
+   * - B0 after ECO 2: POLY 0 and ID read after power-up, after ``rst_n`` and after ``axi_rst_n``, and POLY 1 to 7
+       after power-up and after ``rst_n``
+     - 0x001D100B, 0x47465503 and 0.
+   * - B0 after ECO 2: ``rst_n`` of one to three cycles on both phases in the middle of operations on polynomial 0,
+       with and without a write to every POLY register before it, and a multiply-accumulate or syndrome start on
+       polynomial 0 in the first cycle after it, followed by syndrome steps and products
+     - Every result matches the model with POLY 0 at 0x001D100B, and POLY 1 reads 0.
+   * - B0 after ECO 2: a POLY 0 write presented in every cycle from 11 cycles before to 1 cycle after edge ``t``
+       of a one- or two-cycle ``rst_n``
+     - POLY 0 holds the written value when the write was accepted after the last seen edge, and 0x001D100B
+       otherwise.
+   * - B0 after ECO 2: ``axi_rst_n`` alone during operations on polynomial 0, with POLY 0 unwritten since
+       ``rst_n`` and then written
+     - POLY 0 keeps 0x001D100B, and then the written value, and the operations use it.
+   * - B0 after ECO 2: a POLY 0 write with each of the 16 strobe patterns, presented in the first cycle after
+       ``rst_n``
+     - The strobed bytes come from the data and the others from 0x001D100B.
 
 Test mode
 =========
