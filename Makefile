@@ -68,9 +68,12 @@ FORCE:
 
 # ECO SOURCES
 # An ECO leaves the frozen RTL, model and bench as they are. Its patches, in eco/NAME, are applied in
-# order to a copy under the build folder, which the ECO's design description names.
+# order to a copy under the build folder, which the ECO's design description names. ECO 2 is made on
+# top of ECO 1, so its copy takes ECO 1's patches first.
 ECO_SOURCE = $(BUILD)_$(VARIANT)/source
-ECO_PATCHES = $(addprefix eco/$(ECO)/,rtl.patch model.patch bench.patch)
+eco_chain_eco2 = eco1 eco2
+ECO_CHAIN = $(or $(eco_chain_$(ECO)),$(ECO))
+ECO_PATCHES = $(foreach eco,$(ECO_CHAIN),$(addprefix eco/$(eco)/,rtl.patch model.patch bench.patch))
 ECO_ORIGINALS = $(wildcard rtl/*.sv tb/*.sv model/*.py)
 
 .PHONY: eco-source
@@ -223,11 +226,12 @@ SIGNOFF_OUT = $(BUILD)/signoff
 # The checks of every landing: the bench on the RTL and the reset-state bench, the flow through placement with its own stage
 # checks, equivalence of the placed netlist to the RTL, the early sign-off on the placed layout and
 # the floorplan and scan check, the early sign-off of the fast grade on its synthesized netlist, and the
-# model and the bench of B0 after ECO 1 on its patched copy.
+# model and the bench of B0 after ECO 1 and after ECO 2 on their patched copies.
 ci: model function-check reset-state place early-check floorplan-check
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early-check-fast VARIANT=b0_fast
 	$(MAKE) model eco-function-check VARIANT=b0_eco1
+	$(MAKE) model eco-function-check VARIANT=b0_eco2
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function -j $(THREADS)
