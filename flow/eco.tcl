@@ -14,7 +14,7 @@ set start_cells [llength [$block getInsts]]
 # FILL
 # The routed layout has filler in every free site, so none of the new cells could be placed. It goes
 # back after routing. A change of the metal layers alone keeps it, as every other base cell.
-set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1"}]
 if {!$metal_only} {
     remove_fillers
 }
