@@ -16,6 +16,39 @@ keep_logic
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# SPARES
+# The DEF keeps neither a cell's firm placement nor dont_touch, so both go back on every spare that is
+# still tied, and on its tie nets.
+set block [ord::get_db_block]
+set kept_spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set tied 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_* [$net getName]])} {
+            set tied 0
+        }
+    }
+    if {$tied} {
+        $inst setPlacementStatus FIRM
+        incr kept_spares
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "final: $kept_spares unused spare cells firm and dont_touch"
+
 # FILL
 # The supply rules live in the database, not in the DEF, so they are given again for the new filler.
 filler_placement $::env(FILL_CELLS)
