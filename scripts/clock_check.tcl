@@ -18,16 +18,66 @@ read_sdc $::env(FUNC_SDC)
 
 # PARASITICS
 # Every routed net is extracted with the platform's rules. A net left without parasitics would be
-# timed as a bare pin load, so any such driver fails the check.
+# timed as a bare pin load, so any such driver fails the check. The report lists each unannotated
+# driver; one whose pin is on no net, or alone on its net, drives nothing (an unused spare cell's open output) and has
+# nothing to extract, so it is counted apart. Every other listed driver fails, and so does a report
+# whose counts or list can't be read.
+# A driver is alone when its pin is on no net or on a net with no other pin.
+proc driver_alone {pin_name} {
+    set slash [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1}]
+}
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
-set annotation [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> bare]
+    || ![regexp {Found (\d+) partially unannotated drivers\.} $annotation -> partial]} {
     lappend failures "the parasitic annotation report could not be read"
-} elseif {$bare + $partial > 0} {
-    lappend failures "$bare drivers without parasitics and $partial with only part"
+} else {
+    set listed {}
+    set section ""
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ unannotated drivers} $line]} {
+            set section bare
+        } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set section partial
+        } elseif {[regexp {^\s+(\S+)\s*$} $line -> pin_name] && $section ne ""} {
+            lappend listed $section $pin_name
+        } elseif {[string trim $line] ne ""} {
+            lappend failures "unread line in the parasitic annotation report: $line"
+        }
+    }
+    if {[llength $listed] / 2 != $bare + $partial} {
+        lappend failures "the parasitic annotation report lists [expr {[llength $listed] / 2}] drivers against $bare + $partial counted"
+    }
+    set open_outputs 0
+    set bare_nets {}
+    foreach {section pin_name} $listed {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            lappend failures "unannotated driver $pin_name is not a pin of the design"
+        } elseif {$section eq "bare" && [driver_alone $pin_name]} {
+            incr open_outputs
+        } else {
+            lappend bare_nets "$pin_name ($section)"
+        }
+    }
+    puts "clock-check: $open_outputs unannotated drivers with no load (open outputs), [llength $bare_nets] on a net"
+    if {[llength $bare_nets] > 0} {
+        lappend failures "[llength $bare_nets] drivers on a net without full parasitics, first [lindex $bare_nets 0]"
+    }
 }
 
 # CLOCK PINS
