@@ -25,6 +25,8 @@ EQUIV_RUN = $(EQUIV) --config job.yaml
 EQUIV_JOB = tools/eqcheck/job.yaml
 EQUIV_DROP_PORTS_SCRIPT = tools/eqcheck/drop_ports.py
 EQUIV_DROP_PORTS = python3 $(EQUIV_DROP_PORTS_SCRIPT) --top $(DESIGN)
+# The synthesis stages of the netlist under proof guide the search; the job names them in its folder.
+EQUIV_HINTS_KEY = hints: ['in/stages']
 # Prints the proof's verdict line from its log; only exit 0 of the run counts as a pass.
 EQUIV_VERDICT = grep -o 'Verdict: [A-Z-]*'
 
