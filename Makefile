@@ -120,6 +120,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # the scan enable held low. The layout include may point EQUIV_NETLIST at a later netlist.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_FOLDER ?= equivalence
+# The synthesis stages that guide the proof's search. An ECO's edited netlist is the base's netlist with a
+# patch, which the patched synthesis's stages do not describe, so its proof runs with none (they led the
+# search of ECO 2's proof astray: undecided after about 9 minutes, against equivalent in under 2 minutes without).
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_DIR = $(SYNTH_BUILD)/$(EQUIV_FOLDER)
 EQUIV_REAL = $(abspath $(shell readlink -f build))/$(notdir $(SYNTH_BUILD))/$(EQUIV_FOLDER)
 comma = ,
@@ -128,7 +132,7 @@ EQUIV_LIBERTY = $(subst ' ','$(comma) ',$(strip $(patsubst %,'%',$(SS_LIBS))))
 equivalence: $(EQUIV_DIR)/equivalent
 
 $(EQUIV_DIR)/inputs.sha256: design.json $(RTL_FILES) $(RTL_HEADERS) $(SYNTH_NETLIST) $(EQUIV_NETLIST) $(EQUIV_JOB) $(EQUIV_DROP_PORTS_SCRIPT) $(SS_LIBS) FORCE
-	$(call write-stamp,$(TOOL_VERSIONS) $(EQUIV_RUN))
+	$(call write-stamp,$(TOOL_VERSIONS) $(EQUIV_RUN) $(EQUIV_HINTS))
 
 $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 	@rm -f $@
@@ -138,8 +142,8 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 	@$(SYNTH_REFERENCE) --remove-port scan_out --findings $(EQUIV_REAL)/in/findings.txt -o $(EQUIV_REAL)/in/ref.v $(RTL_FILES) \
 	    > $(EQUIV_REAL)/reference.log 2>&1 || { tail -20 $(EQUIV_REAL)/reference.log; exit 1; }
 	@$(EQUIV_DROP_PORTS) $(EQUIV_NETLIST) $(EQUIV_REAL)/in/netlist.v scan_out
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_REAL)/in/stages
-	@{ cat $(EQUIV_JOB); echo "liberty_files: [$(EQUIV_LIBERTY)]"; } > $(EQUIV_REAL)/job.yaml
+	$(if $(EQUIV_HINTS),@cp -r $(EQUIV_HINTS) $(EQUIV_REAL)/in/stages)
+	@{ cat $(EQUIV_JOB); echo "liberty_files: [$(EQUIV_LIBERTY)]"; $(if $(EQUIV_HINTS),echo "$(EQUIV_HINTS_KEY)";) } > $(EQUIV_REAL)/job.yaml
 	@cd $(EQUIV_REAL) && $(EQUIV_RUN) > equivalence.log 2>&1 || { tail -5 equivalence.log; exit 1; }
 	@$(EQUIV_VERDICT) $(EQUIV_REAL)/equivalence.log
 	@touch $@

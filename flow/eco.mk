@@ -61,7 +61,7 @@ $(ECO_DIR)/nets.txt $(ECO_DIR)/loaded.txt $(ECO_DIR)/netlist.txt $(ECO_DIR)/edit
 
 $(ECO_DIR)/proved: $(ECO_DIR)/edits.tcl
 	rm -f $@
-	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO_DIR)/edited.v EQUIV_FOLDER=eco_equivalence
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO_DIR)/edited.v EQUIV_FOLDER=eco_equivalence EQUIV_HINTS=
 	touch $@
 
 # EDITS AND PLACEMENT
