@@ -279,22 +279,52 @@ global_route -congestion_report_file $scratch/congestion.rpt
 detailed_route -output_drc $scratch/drc.rpt -verbose 1
 
 # The router's count includes each trunk shape against its own blockage, so only its markers on a
-# routed net count here.
+# routed net count here. While a branch routes, its old net's wiring belongs to the branch and the other
+# old pins to the old net, so the checker marks shorts and small areas where that wiring meets those pins.
+# A marker whose nets are only a branch and its own old net is counted apart: the two are one net again
+# after the join, and the whole layout is checked once more after it.
 set all_violations [detailed_route_num_drvs]
 set violations $all_violations
+set joined_markers 0
+set branch_of {}
+dict for {net kept} $branch_nets {
+    dict set branch_of [lindex $kept 0] $net
+}
 set category [$block findMarkerCategory DRC]
 if {$category ne "NULL"} {
     set violations 0
     foreach marker [$category getAllMarkers] {
+        set on_routed 0
+        set nets {}
         foreach source [$marker getSources] {
             if {[dict exists $routed_nets $source]} {
-                incr violations
-                break
+                set on_routed 1
             }
+            lappend nets $source
+        }
+        if {!$on_routed} {
+            continue
+        }
+        set within_branch 0
+        foreach source $nets {
+            if {[dict exists $branch_of $source]} {
+                set within_branch 1
+                foreach other $nets {
+                    if {$other ne $source && $other ne [dict get $branch_of $source]} {
+                        set within_branch 0
+                    }
+                }
+            }
+        }
+        if {$within_branch} {
+            incr joined_markers
+        } else {
+            incr violations
         }
     }
 }
 puts "eco_route: $violations router violations on the routed nets, $all_violations with the blockages"
+puts "eco_route: $joined_markers markers between a branch and its own old net, which the join makes one net"
 
 # HELD NETS BACK
 foreach blockage $blockages {

@@ -113,7 +113,8 @@ def main():
         if name not in scratch_nets:
             raise Refused(f"net {name} is missing from {args.routed}")
         statement = text(scratch, scratch_nets[name])
-        if not re.search(r"\+ ROUTED\b", statement):
+        # A net left with one pin (a gate whose load the patch took) has nothing to route.
+        if not re.search(r"\+ ROUTED\b", statement) and len(connections(head(statement))[1]) > 1:
             raise Refused(f"net {name} has no wiring in {args.routed}")
         if connections(head(statement)) != connections(head(text(patched, patched_nets[name]))):
             raise Refused(f"net {name} has other connections in {args.routed}")
