@@ -152,7 +152,11 @@ def main():
         line_end = "\r\n" if patched[first].endswith("\r\n") else "\n"
         kept = head(text(patched, (first, last))).rstrip(" \r\n") + line_end
         new_first, new_last = scratch_nets[name]
-        wiring_line = next(index for index in range(new_first, new_last) if ROUTING.search(scratch[index]))
+        wiring_line = next((index for index in range(new_first, new_last) if ROUTING.search(scratch[index])), None)
+        if wiring_line is None:
+            # A net left with one pin: its connections and nothing else.
+            replacements[first] = (last, kept.rstrip(" \r\n") + " ;" + line_end)
+            continue
         if wiring_line == new_first:
             raise Refused(f"net {name} starts its wiring on its first line in {args.routed}")
         replacements[first] = (last, kept + "".join(scratch[wiring_line:new_last]))
