@@ -55,12 +55,15 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # FROZEN AGAINST B0 AFTER ECO 1
-# ECO 2 is a change of the routed layout of B0 after ECO 1. The table and the goals below are ECO 1's, held
-# against that layout, until those of ECO 2's own patch are derived.
+# ECO 2 is a change of the metal layers alone, made on the routed layout of B0 after ECO 1: every cell,
+# filler and spare stays where it is (base_layers, placement), and only the nets named in the
+# specification's ECO 2 section are routed again. The layers listed are those that no new route and no
+# removed wire of a touched net lies on (make eco-layers); nothing is excepted.
 [frozen]
 start = "build/arras_gfu_b0_eco1/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 2 changes the routed layout of B0 after ECO 1 in place: ports, pins, pin order, outline, the placement of every cell and the clock tree are those of B0 after ECO 1, and only the patch's cells change"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "ECO 2 changes the metal connections of B0 after ECO 1 alone: ports, pins, pin order, outline, the place of every cell, the clock tree, the base layers and every metal and via layer that the ECO's routes leave untouched are those of B0 after ECO 1"
 
 # B0 OUTLINE
 [[goal]]
@@ -68,18 +71,28 @@ figure = "die_area_um2"
 max = 51916
 
 # PATCH SIZE
-# ECO 1's counts for now
+# Derived in the specification's ECO 2 section from the patch, before the first routing run: the eight
+# gates are spares, so no cell is added, removed, resized or moved, and 20 nets are created or gain or
+# lose a pin. No other net is routed again.
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 0
 
 [[goal]]
 figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"
-max = 31
+max = 20
 
 # HAND-OFF VIEWS
 # make handoff writes them from the routed layout, and make handoff-views copies them here.
