@@ -333,3 +333,33 @@ These rows come from the mutant and sign-off runs rather than from a review of t
        windows and the read order of R3-1, the two read cancellations of R3-3, the two four-state reset cases
        and the lane valid above.
      - The ``faults`` check of every whole run.
+   * - SP-1
+     - Eight POLY 0 gates for ECO 2 should come from one set beside the POLY registers.
+     - major
+     - Register-width sets of 8 AND2 and 8 OR2 beside five register banks; ECO 2 takes all eight OR2 gates from
+       the POLY bank's set, 5.2 to 17.2 um from their registers.
+     - The ECO stage's log (``build/.../eco/netlist.txt``) and run s21's goals (0 cells added).
+   * - SP-2
+     - Spare inputs under held M2 wiring can't be reached in a metal-only change (run e01).
+     - major
+     - M2 blockages over every spare input column while B0 routes first, released before the repairs.
+     - ``make spare-check``: 11,897 free M2 tracks over 2,900 spare inputs at B0's close, at least 2 over each; 0
+       router violations in ECO 2's route (runs s18 to s21 record).
+   * - SP-3
+     - The asserted reset loads the ``rst_n`` tree, and a net routed again whole changes its delay to every load.
+     - major
+     - The term is taken off the pattern-macro branch and keeps its wiring with a new branch; ``layers`` in
+       ``frozen`` lists only layers that no touched net uses.
+     - ECO 2's layout: ``rst_n`` paths +58.2 ps before and +43.7 ps after (flow); ``frozen`` 14 of 14 in s21. The
+       endpoints that moved by more than 3 ps were not listed (``make eco-slack`` not run): open.
+   * - SP-4
+     - A taken spare must leave dont_touch before it is edited.
+     - minor
+     - The ECO stage clears dont_touch on each taken spare and takes it off its tie nets.
+     - The ECO stage log of run s21's layout (8 spares taken).
+   * - SP-5
+     - No set may sit inside a macro channel, and a change there needs the base layers.
+     - minor
+     - Channels found by query; sets placed outside them; the specification gives the distance in a channel
+       (67.6 um in B0).
+     - ``make spare-check``, and its failing case without set general36 (25 registers beyond 20 um).

@@ -804,15 +804,148 @@ Release 1.2 made ECO 1 by copying the patched synthesis's cones of the changed r
 s15). That patch added 53 cells, removed 43 and changed 213 nets, so it missed the goal of 170 nets, and it moved
 the worst setup path onto the ``rst_n`` tree (+51.0 ps in sign-off). The patch at the register inputs replaced it.
 
+Spare cells
+-----------
+
+From release 1.4, B0 and the fast grade carry spare cells in their base, so that a change found after the base
+masks are made can be made in the metal layers alone. Spare cells are the one kind of cell that serves no function
+of the release: their inputs are tied, their outputs are open, and no path of the design passes through them. They
+are there for a later change, and each one is dont_touch, so that no repair or resizing of the flow uses or removes
+them.
+
+The stage (``make spares``, run for B0 and the fast grade after global placement, ``flow/spares.tcl`` and
+``scripts/spare_plan.py``) finds the registers and the macro channels in the placed database by query, and places
+two kinds of set.
+
+- A general set of 12 gates and its own two tie cells (14 cells): XOR2x2, NAND2x2, NOR2x2, AO22x2, AND4x2, OR4x2,
+  AO21x2, OA21x2, AND2x2, OR2x2, BUFx2 and INVx2, with TIELOx1 and TIEHIx1. The x2 drive carries a run of about
+  20 um. These are the gates that ECO 1's patch and patches of its kind (masking or forcing a register's input, an
+  extra decode term) are made of.
+- A register-width set of 18 gates and its two tie cells (20 cells): 8 AND2x2 and 8 OR2x2, with a BUFx2 and an
+  INVx2, for a patch across an 8-bit field (ECO 1 needed 8 AND2 at ``timeouts[7:0]``). One sits at the median of
+  each bank that software sees or that holds control state: the register block's request, response and count
+  registers, the POLY registers and the dispatch decode, each median taken over the bank's registers outside the
+  macro channels.
+
+No spare flop is placed. A dont_touch flop stops the tree builder, and a clocked one would add sinks to the
+insertion and skew budget of ``clk``, whose insertion is close to its aim of 300 ps.
+
+The general sets sit on a staggered grid. A staggered grid of pitch p leaves no point farther than p/2 (Manhattan)
+from a grid point, so a reach of 20 um, less 4 um kept for a set's own spread and its legalization, gives a pitch of
+2 x 16 = 32 um. A grid point is used only where a register outside the channels lies within 16 um of it. The
+control logic (register block and AXI slave, dispatch, stream engines, result select) gets a second grid at 16 um,
+used where a point reaches at least 24 control registers that no set is near yet. A register still beyond 16 um,
+beside a macro or a channel mouth, gets a set of its own (completion sets). No set goes inside a macro channel (the
+gaps of at most 30 um between macros whose pin edges face): a change deep in a channel needs the base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item (from the stage's log)
+     - B0
+     - fast grade
+   * - registers, of them in the channels, in the control units
+     - 6,762, 1,070, 1,601
+     - 6,762, 1,166, 1,496
+   * - general sets on the grid, the control grid, completion
+     - 63, 10, 18 (91)
+     - 64, 11, 16 (91)
+   * - register-width sets
+     - 5
+     - 5
+   * - cells, area
+     - 1,374 (2.3% of 59,116 placed cells), 138.1 um2 (0.27% of the 50,921.7 um2 core)
+     - 1,374, 138.1 um2
+   * - farthest register outside the channels from a complete general set
+     - 16.0 um
+     - 16.0 um
+   * - farthest register in a channel from a set
+     - 67.6 um
+     - 63.6 um
+
+A register inside a channel can thus be up to 67.6 um from the nearest set (B0), beyond the x2 gates' reach:
+a change there needs the base layers.
+
+Spare pin access. ASAP7's input pins are on M1 and are reached from M2, and a cell under held M2 wiring can't be
+reached in a metal-only change whatever its top layer (run e01). The stage therefore puts M2 blockages over every
+spare input pin's column (5,216 blockages over 2,900 tied inputs in B0), apart from the tie connection, which takes
+a track 153 nm into the row. The blockages stand while the first detailed route runs, so that no other net takes
+those tracks, and are released right after it (``flow/route.tcl``), before the router's repair passes. Kept through
+the repairs, they left 1,131 router violations (corner spacing, end of line and shorts against the blockages), in
+the first run of B0 with spares.
+
+The project's own check, ``make spare-check`` (``scripts/check_spares.py``, run by ``make floorplan-check`` on the
+levels with spares), measures on the final layout the largest distance from a register outside the channels to a
+complete general set, the count of each kind of set and of each set's cells, and the free M2 tracks over each
+spare's inputs. It fails above 20 um, on an incomplete set, and on an input pin with no free M2 track. It was seen
+to fail with one set left out (``make spare-check VARIANT=b0 SPARE_CHECK_DROP=general36``: 25 registers beyond
+20 um). ``make spare-map`` draws the sets over the layout:
+
+.. image:: spare_map_b0.png
+
 ECO 1 in metal only
 -------------------
 
-B0's base carries no spare cells, so ECO 1 changes the base layers, on an unmoved placement. A version that
-changed the metal layers alone would need 12 spare gates of 4 types placed in B0 beforehand: 8 AND2x2 and one
-OR4x1 beside the time-out count's registers (x about 173 to 184 um, y about 102 to 107 um), and 2 OA31x2 and one
-OR2x2 beside the response registers (x about 209 to 225 um, y about 102 to 104 um). The patch keeps every old
-gate, so no gate would be left without loads. A spare set of one OR4, two OA31, one OR2 and eight AND2 in the
-register block's area would cover this patch and others of its kind, which mask or force a register's input.
+ECO 1 was made before B0's base masks, so it still changes the base layers, on an unmoved placement, and takes no
+spare. On the base with spares, its script runs unchanged: its new cells go to free sites, never a spare's, and
+its terms are never found on a spare's nets, since those are tie nets. Had it been needed in metal only, the count
+bank's register-width set (8 AND2x2) and a general set's OR4x2 would have covered the time-out count, and two
+general sets' OA21 and OR2 gates, with a changed term, the response registers.
+
+ECO 2 in metal only
+-------------------
+
+ECO 2 makes POLY 0 reset to 0x001D100B (the low terms of the GF(2^8) polynomial x^8+x^4+x^3+x^2+1 in bits 23 to
+16, and of the GF(2^16) polynomial x^16+x^12+x^3+x+1 in bits 15 to 0) and moves the ID to 0x47465503. POLY 1 to 7
+still reset to 0, POLY 0 keeps its value under ``axi_rst_n`` alone, and a byte-strobed write merges with the new
+reset value. The interface document gives the rules by release. It is made on the routed layout of B0 after ECO 1
+as a change of the metal layers alone, with the base layers frozen: the level ``arras_gfu_b0_eco2``, configured by
+``signoff/arras_gfu_b0_eco2.toml``. ``eco/eco2`` holds its RTL, model and bench patches, which make applies after
+ECO 1's, and its gate-level patch ``eco/eco2/patch.txt``.
+
+The POLY registers reset synchronously, so each register's old D net is 0 while ``rst_n`` is low. An OR2 of the
+old D net and the asserted reset (the inverse of ``rst_n``) sets a bit and leaves every other case as it was. The
+bits of 0x001D100B that are 1 are 0, 1, 3, 12, 16, 18, 19 and 20: eight OR2 gates, all taken from the
+register-width set beside the POLY registers (``spare_wide3``), as the nearest unused spare of the master.
+The ID needs no spare: ECO 1's gate for ID bit 0 keeps the released D net on its B1 pin, which gives 1 on an ID
+read, so ``ack_rdata[0]`` takes that net again and ECO 1's gate is left without a load.
+
+The asserted reset is taken from a net of the ``rst_n`` tree that already carries it, found by function, and
+never from the branch that feeds the pattern macros, which holds B0's worst setup path (``rst_n`` to
+``u_permute.g_macro[7]``). The script chose ``net8382``, a buffer output of the tree with 21 loads, 4 um from the
+patched registers. It only gains the eight OR2 inputs, so it keeps its wiring and gets a branch from the new pins to
+its nearest old pin.
+
+The goals were derived from the patch before the first routing run, counted as sign-off counts them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - goal
+     - max
+     - from
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0 each
+     - the eight gates are spares, taken where they stand; no tie cell is added
+   * - ``nets_rerouted``
+     - 20
+     - 8 new nets (the OR2 outputs to the D pins); the 8 old D nets, which lose their D pin and gain an OR2 input;
+       ``net8382``, which gains the 8 OR2 B inputs; the tie net ``spare_wide3_high``, which loses the 16 OR2
+       inputs; ECO 1's ``eco1_net_id_bit_0``, which loses ``ack_rdata[0]``; and the B1 net of ECO 1's ID gate,
+       which gains it
+   * - ``die_area_um2``
+     - 51,916
+     - B0's goal
+
+The ECO stage takes each spare out of its tie nets and clears its dont_touch before editing it (the stage log
+prints each one), keeps fill and placement, and proves the edited netlist equal to the patched RTL before
+routing. The proof runs without the patched synthesis's stages as search hints: with them it was undecided after
+about 9 minutes, without them it proved equal in under 2 minutes. Only the 20 nets are routed, with every other
+net held as special wiring; a net that only gains pins keeps its old wiring and gets a branch, because routing it
+again whole changes its delay to every old load. Top layers M3, M4 and M5 are tried in turn, and the lowest that
+routes is kept.
 
 Clock tree
 ==========

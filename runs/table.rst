@@ -437,6 +437,34 @@ not timed before the clock tree.
      - 0 (deck)
      - 8,284
 
+   * - `s18`_ B0 with spares
+     - 283a59e
+     - sign-off, PASS (own clock check failed, mended)
+     - +57.3
+     - 0
+     - +2.7
+     - n/a
+     - 0 (deck)
+     - 8,402
+   * - `s18`_ fast with spares (s19)
+     - b7ab548
+     - sign-off, FAIL (drop)
+     - +33.7
+     - 0
+     - +4.1
+     - n/a
+     - 0 (deck)
+     - 8,492
+   * - `s18`_ B0 ECO 2 (s21)
+     - 3b6a37f
+     - sign-off, FAIL (equiv undecided, views)
+     - +48.9
+     - 0
+     - +2.7
+     - n/a
+     - 0 (deck)
+     - 8,403
+
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
 .. _p02: p02_slvt_offered.rst
@@ -471,3 +499,4 @@ not timed before the clock tree.
 .. _e04: e04_eco_register_layout.rst
 .. _s16: s16_eco1_register_inputs_closing.rst
 .. _s17: s17_release_1_3.rst
+.. _s18: s18_release_1_4_closing.rst

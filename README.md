@@ -11,7 +11,29 @@ table time-out count, and the ID reads 0x47465502.
 
 ![A0, routed: macros, cells and clock nets](doc/layout_a0.png)
 
-**Release 1.3 is commit c7e6f9d, and every level is signed off. B0 after ECO 1 (level `arras_gfu_b0_eco1`) is
+**Release 1.4 is not made yet: B0 and the fast grade now carry spare cells, and B0 after ECO 2 (level
+`arras_gfu_b0_eco2`: POLY 0 resets to 0x001D100B and the ID reads 0x47465503) is made in the metal layers alone,
+but not every level is signed off.** The figures of this paragraph and the table below come from the closing runs
+s18 (B0, at 283a59e, before 7f45022), s19 (fast grade, b7ab548) and s21 (B0 after ECO 2, 83d660f's parent 3b6a37f, with its
+configuration as committed in 83d660f), all with `--record`.
+
+| item | B0 with spares (s18) | fast grade with spares (s19) | B0 after ECO 2 (s21) |
+|---|---|---|---|
+| verdict | SIGNOFF PASS, 31 passed; own clock check failed on the spares' open outputs, passed after its fix (`make clock-check`, SS, FF, TT) | SIGNOFF FAIL on static drop: VSS 2.20% (limit 2%), VDD 1.84%; every own check passes | SIGNOFF FAIL: `equiv` undecided on 107 lane registers, `rebuilt` without committed views (since committed); every own check passes |
+| setup at SS, hold at FF | +57.3 ps, +2.7 ps | +33.7 ps, +4.1 ps | +48.9 ps, +2.7 ps |
+| spare sets | 91 general and 5 register-width, 1,374 cells, 138.1 um2; farthest register outside the channels 16.0 um (`make spare-check`) | the same counts, 16.0 um | 8 OR2 of `spare_wide3` taken, 1,366 spare cells left |
+| patch size | | | 0 cells added, removed, resized or moved, 20 nets (goals met exactly); `frozen` keeps base layers and V0, V7, M8, V8, M9, V9, Pad |
+| drop | | 1.84% VDD, 2.20% VSS | 1.63% VDD, 1.75% VSS |
+| `clk` insertion, skew at SS (flow) | 253.0 to 295.5 ps, 42.5 ps | 232.2 to 283.4 ps, 51.3 ps | 253.0 to 295.5 ps, 42.5 ps |
+| coverage, mutants, faults | | | 99.30%, 98.56%; 100%, 95%; 11 of 11 |
+
+Open in release 1.4: the fast grade's VSS drop and s21's undecided equivalence stand in `signoff/pending`; ECO 1
+made again on the base with spares has not had its closing run, and its hand-off views under `views/b0_eco1/` are
+still those of release 1.3's layout; the release runs of the five levels from one clean clone were not made. The
+specification's sections Spare cells, ECO 1 in metal only and ECO 2 in metal only describe the stage and the
+patch; `doc/spare_map_b0.png` (`make spare-map`) shows the sets.
+
+Release 1.3 is commit c7e6f9d, and every level of it was signed off. , and every level is signed off. B0 after ECO 1 (level `arras_gfu_b0_eco1`) is
 now made by a patch of 12 gates at the inputs of the 11 changed registers, which keeps B0's old logic and routes 31
 nets again.** From two fresh clones of c7e6f9d with empty build folders, `make signoff SIGNOFF_FLAGS=--release`
 gave SIGNOFF PASS for A0, B0, the fast grade and B0 after ECO 1, each with every figure equal to the record and
@@ -102,9 +124,15 @@ Closed:
   (s15).
 - Release 1.3 (c7e6f9d): A0, B0, the fast grade and B0 after ECO 1 pass their release runs, with figures equal to
   the record (s17). B0 after ECO 1 is signed off.
+- Spare cells in B0 and the fast grade (`make spares`, `make spare-check`, `make spare-map`): B0 with spares gives
+  SIGNOFF PASS (s18).
+- B0 after ECO 2 as a change of the metal layers alone (`eco/eco2/`): 8 spares taken, 20 nets, `frozen` and the
+  goals pass (s21).
 
 Open:
-- Nothing that a target counts.
+- Release 1.4 (see the top of this file): the fast grade's static drop at VSS, 2.20% against 2% (s19); the sign-off
+  equivalence of B0 after ECO 2, undecided on 107 lane registers (s21); ECO 1's closing run on the base with
+  spares and its rebuilt views; the release runs. A0 was built again but not signed off again in this release.
 
 Open, and not counted against a target:
 - The plan's insertion aim of 300 ps at SS is missed by 0.5 ps in A0 and 0.3 ps in B0 and B0 after ECO 1 (cap
@@ -122,7 +150,7 @@ Open, and not counted against a target:
 - Two sign-off runs side by side can run out of memory when both reach the routing check, as the fast grade's
   first release run did (s17).
 
-`signoff/pending` is gone, since no item is pending.
+`signoff/pending` lists the two items of release 1.4 that are not signed off.
 
 ## Running
 
@@ -164,9 +192,9 @@ their versions, and the layout hooks that hold the router's own commands.
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts and settings |
 | `scripts/` | own checks, pin comparison, supply bumps, drop breakdown, worst paths, the ECO's netlist, site, splice and slack scripts, and the layout pictures |
 | `tools/` | tool-specific make include, synthesis script, layout hooks, equivalence job |
-| `eco/` | ECO 1's patches of the RTL, the reference model and the bench, and its gate-level patch at the register inputs |
-| `signoff/` | locked limits, the sign-off configurations of A0, B0, the fast grade and B0 after ECO 1, feed points and planted faults |
-| `views/` | committed hand-off views of A0, B0, the fast grade and B0 after ECO 1 |
+| `eco/` | ECO 1's and ECO 2's patches of the RTL, the reference model and the bench, and their gate-level patches |
+| `signoff/` | locked limits, the sign-off configurations of A0, B0, the fast grade, B0 after ECO 1 and B0 after ECO 2, feed points, planted faults and the pending list |
+| `views/` | committed hand-off views of A0, B0, the fast grade, B0 after ECO 1 and B0 after ECO 2 |
 | `doc/` | specification, interface, design review, integration notes, layout pictures |
 | `runs/` | run table, run records and the recorded sign-off figures |
 | `tests/` | own check benches, the reset-state bench and their bad inputs |
