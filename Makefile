@@ -352,8 +352,11 @@ signoff: gds power-sources $(if $(filter-out a0,$(VARIANT)),$(PIN_COMPARE_REFERE
 .PHONY: clock-check
 
 CLOCK_CHECK_DIR = $(LAYOUT_DIR)/clock_check
-# Another database can be named, so that the check is seen to fail on one without parasitics.
+# Another database can be named, so that the check is seen to fail on one without parasitics. With
+# CLOCK_CHECK_SPEF the check times that file's parasitics (the hand-off SPEF, say) instead of its own
+# extraction.
 CLOCK_CHECK_DB = $(FINAL_DIR)/final.odb
+CLOCK_CHECK_SPEF =
 CLOCK_CHECK_CORNERS = SS FF TT
 INSERTION_CAP = 350
 SKEW_CAP = 80
@@ -362,12 +365,13 @@ SKEW_AIM = 60
 
 # A corner passes only on its own PASS line.
 clock_check_corner = $(LAYOUT_ENV) CHECK_CORNER=$(1) CHECK_LIBS="$($(1)_LIBS)" CHECK_DB=$(CLOCK_CHECK_DB) \
+    CHECK_SPEF=$(CLOCK_CHECK_SPEF) \
     CHECK_DIR=$(CLOCK_CHECK_DIR) INSERTION_CAP=$(INSERTION_CAP) SKEW_CAP=$(SKEW_CAP) INSERTION_AIM=$(INSERTION_AIM) \
     SKEW_AIM=$(SKEW_AIM) $(PNR_RUN) scripts/clock_check.tcl > $(CLOCK_CHECK_DIR)/$(1).log 2>&1 || failed=1; \
     grep '^clock-check:' $(CLOCK_CHECK_DIR)/$(1).log || tail -20 $(CLOCK_CHECK_DIR)/$(1).log; \
     grep -q '^clock-check: $(1) PASS' $(CLOCK_CHECK_DIR)/$(1).log || failed=1;
 
-clock-check: $(CLOCK_CHECK_DB) scripts/clock_check.tcl $(FUNC_SDC)
+clock-check: $(CLOCK_CHECK_DB) $(CLOCK_CHECK_SPEF) scripts/clock_check.tcl $(FUNC_SDC)
 	@mkdir -p $(CLOCK_CHECK_DIR)
 	@echo "clock-check: $(CLOCK_CHECK_DB), logs in $(CLOCK_CHECK_DIR)"
 	@failed=0; \

@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 # PARASITICS
-# Every routed net is extracted with the platform's rules. A net left without parasitics would be
+# Every routed net is extracted with the platform's rules, unless a SPEF is named. A net left without parasitics would be
 # timed as a bare pin load, so any such driver fails the check. The report lists each unannotated
 # driver; one whose pin is on no net, or alone on its net, drives nothing (an unused spare cell's open output) and has
 # nothing to extract, so it is counted apart. Every other listed driver fails, and so does a report
@@ -39,8 +39,13 @@ proc driver_alone {pin_name} {
     }
     return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] == 1}]
 }
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+    puts "clock-check: parasitics from $::env(CHECK_SPEF)"
+} else {
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing
+}
 set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> bare]
     || ![regexp {Found (\d+) partially unannotated drivers\.} $annotation -> partial]} {
