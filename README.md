@@ -7,7 +7,9 @@ runs CRC-16/T10-DIF, CRC-32C, the NVMe CRC-64, the 64b/66b scrambler and the 3GP
 cycle, and a 256-bit Beneš network permutes any result. Tables sit in 18 SRAM macros and load over AXI4-Lite.
 The block is built flat in ASAP7 at 1.06 GHz (SS), in two outlines, A0 and B0, from one netlist, and as a fast
 grade, B0 at 1.2 GHz. B0 after ECO 1 is B0 with a late change made on its routed layout: a STATUS write clears the
-table time-out count, and the ID reads 0x47465502.
+table time-out count, and the ID reads 0x47465502. B0 after ECO 2 is B0 after ECO 1 changed again in the metal
+layers alone, from spare cells: POLY 0 resets to 0x001D100B, and the ID reads 0x47465503. The five levels are
+A0, B0, the fast grade, B0 after ECO 1 and B0 after ECO 2.
 
 ![A0, routed: macros, cells and clock nets](doc/layout_a0.png)
 
@@ -33,9 +35,9 @@ still those of release 1.3's layout; the release runs of the five levels from on
 specification's sections Spare cells, ECO 1 in metal only and ECO 2 in metal only describe the stage and the
 patch; `doc/spare_map_b0.png` (`make spare-map`) shows the sets.
 
-Release 1.3 is commit c7e6f9d, and every level of it was signed off. , and every level is signed off. B0 after ECO 1 (level `arras_gfu_b0_eco1`) is
-now made by a patch of 12 gates at the inputs of the 11 changed registers, which keeps B0's old logic and routes 31
-nets again.** From two fresh clones of c7e6f9d with empty build folders, `make signoff SIGNOFF_FLAGS=--release`
+Release 1.3 is commit c7e6f9d, and every level of it was signed off. In it B0 after ECO 1 (level
+`arras_gfu_b0_eco1`) is made by a patch of 12 gates at the inputs of the 11 changed registers, which keeps B0's
+old logic and routes 31 nets again. From two fresh clones of c7e6f9d with empty build folders, `make signoff SIGNOFF_FLAGS=--release`
 gave SIGNOFF PASS for A0, B0, the fast grade and B0 after ECO 1, each with every figure equal to the record and
 every own check passing (run [s17](runs/s17_release_1_3.rst)). The fast grade's first run crashed in the routing
 check when memory ran out beside B0's run, and passed when run again alone in the same clone. The closing run of
