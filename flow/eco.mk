@@ -14,9 +14,16 @@ ECO_METAL_ONLY = $(eco_metal_only_$(ECO))
 # branch, since routing it again whole would change its delay to every old load and every layer that
 # its old wires use.
 ECO_BRANCH = $(if $(ECO_METAL_ONLY),$(ECO_DIR)/branch.txt)
+
+# An old net that loses a pin is cut at it: the via and the wire that reach the pin go, the rest of its
+# wiring stays, and a branch joins it again where it also gains a pin.
+ECO_CUT = $(if $(ECO_METAL_ONLY),$(ECO_DIR)/cut.txt)
 ECO_BASE_DIR = $(BUILD)_$(ECO_BASE)/final
 ECO_DIR = $(LAYOUT_DIR)/eco
 ECO_ROUTE_DIR = $(LAYOUT_DIR)/eco_route
+ECO_ROUTE_DEF = $(if $(ECO_METAL_ONLY),$(ECO_DIR)/cut.def,$(ECO_DIR)/eco.def)
+ECO_ROUTE_NETS = $(if $(ECO_METAL_ONLY),$(ECO_DIR)/route_nets.txt,$(ECO_DIR)/nets.txt)
+ECO_ROUTE_BRANCH = $(if $(ECO_METAL_ONLY),$(ECO_DIR)/route_branch.txt)
 ECO_REAL_DIR = $(abspath $(shell readlink -f build))/$(notdir $(LAYOUT_DIR))/eco
 ECO_PATCH = eco/$(ECO)/patch.txt
 RELEASED_NETLIST = $(if $(filter b0,$(ECO_BASE)),$(BUILD),$(BUILD)_$(ECO_BASE))/synth/synth.v
@@ -54,9 +61,9 @@ $(ECO_DIR)/edits.tcl: $(ECO_DIR)/edits.sha256
 	    --changed $(ECO_DIR)/changed.txt --patch $(ECO_PATCH) --lib $(SS_LIBS) --macro $(MACROS) \
 	    --prefix $(ECO) --tcl $@ --nets $(ECO_DIR)/nets.txt --loaded $(ECO_DIR)/loaded.txt \
 	    --verilog $(ECO_DIR)/edited.v --report $(ECO_DIR)/netlist.txt --def $(ECO_BASE_DIR)/final.def \
-	    $(if $(ECO_BRANCH),--branch $(ECO_BRANCH))
+	    $(if $(ECO_BRANCH),--branch $(ECO_BRANCH)) $(if $(ECO_CUT),--cut $(ECO_CUT))
 
-$(ECO_DIR)/nets.txt $(ECO_DIR)/loaded.txt $(ECO_DIR)/netlist.txt $(ECO_DIR)/edited.v $(ECO_BRANCH): \
+$(ECO_DIR)/nets.txt $(ECO_DIR)/loaded.txt $(ECO_DIR)/netlist.txt $(ECO_DIR)/edited.v $(ECO_BRANCH) $(ECO_CUT): \
         $(ECO_DIR)/edits.tcl
 
 $(ECO_DIR)/proved: $(ECO_DIR)/edits.tcl
@@ -73,19 +80,29 @@ $(ECO_DIR)/inputs.sha256: $(ECO_DIR)/proved $(ECO_DIR)/edits.tcl $(ECO_BASE_DIR)
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
 	rm -f $@
 	$(LATE_ENV) ECO=$(ECO) ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(ECO_BASE_DIR)/final.odb ECO_EDITS=$(ECO_DIR)/edits.tcl \
-	    ECO_NETS=$(ECO_DIR)/nets.txt ECO_BRANCH=$(ECO_BRANCH) ECO_METAL_ONLY=$(ECO_METAL_ONLY) \
+	    ECO_NETS=$(ECO_DIR)/nets.txt ECO_BRANCH=$(ECO_BRANCH) ECO_CUT=$(ECO_CUT) ECO_METAL_ONLY=$(ECO_METAL_ONLY) \
 	    $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	    || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	grep -E '^eco: [0-9]|^\[INFO DPL' $(ECO_DIR)/eco.log
 
-$(ECO_DIR)/eco.def $(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb
+$(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/cut_pins.txt: $(ECO_DIR)/eco.odb
+
+# CUTS AT LOST PINS
+$(ECO_DIR)/cut.def: $(ECO_DIR)/eco.def $(ECO_DIR)/cut_pins.txt $(ECO_DIR)/nets.txt $(ECO_BRANCH) scripts/eco_cut.py \
+        scripts/def_wiring.py $(TECH_LEF)
+	rm -f $@
+	python3 -B scripts/eco_cut.py --def $(ECO_DIR)/eco.def --tech $(TECH_LEF) --pins $(ECO_DIR)/cut_pins.txt \
+	    --nets $(ECO_DIR)/nets.txt --branch $(ECO_BRANCH) --out $@ --route $(ECO_DIR)/route_nets.txt \
+	    --route-branch $(ECO_DIR)/route_branch.txt --report $(ECO_DIR)/cut_report.txt
+
+$(ECO_DIR)/route_nets.txt $(ECO_DIR)/route_branch.txt: $(ECO_DIR)/cut.def
 
 # ROUTING OF THE CHANGED NETS
 # In a session from the DEF the held nets' wires become fixed special wiring, the changed nets are
 # routed, and their wiring is spliced into the edited DEF, whose other lines stay as they were. The top
 # layers are tried in the order that ECO_TOP_LAYERS gives, lowest first, and the first that routes
 # every net without a violation is kept, each try with its own log.
-$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_DIR)/eco.def $(ECO_DIR)/nets.txt $(ECO_BRANCH) flow/eco_route.tcl \
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_ROUTE_DEF) $(ECO_ROUTE_NETS) $(ECO_ROUTE_BRANCH) flow/eco_route.tcl \
         scripts/eco_splice.py $(LAYOUT_LEFS) FORCE
 	$(call write-stamp,$(TOOL_VERSIONS) $(MIN_ROUTING_LAYER) $(ECO_TOP_LAYERS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS))
 
@@ -93,7 +110,7 @@ $(ECO_ROUTE_DIR)/routed.def: $(ECO_ROUTE_DIR)/inputs.sha256
 	rm -f $@ $(ECO_ROUTE_DIR)/top_layer.txt
 	@for top in $(ECO_TOP_LAYERS); do \
 	    echo "routing the changed nets up to $$top, log in $(ECO_ROUTE_DIR)/route_$$top.log"; \
-	    if ECO_DEF_IN=$(ECO_DIR)/eco.def ECO_NETS=$(ECO_DIR)/nets.txt ECO_BRANCH=$(ECO_BRANCH) \
+	    if ECO_DEF_IN=$(ECO_ROUTE_DEF) ECO_NETS=$(ECO_ROUTE_NETS) ECO_BRANCH=$(ECO_ROUTE_BRANCH) \
 	        ECO_SCRATCH=$(ECO_ROUTE_DIR) ECO_MAX_ROUTING_LAYER=$$top THREADS=$(ROUTE_THREADS) TECH_LEF=$(TECH_LEF) \
 	        CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(PNR_RUN) flow/eco_route.tcl > $(ECO_ROUTE_DIR)/route_$$top.log 2>&1; then \
 	        echo $$top > $(ECO_ROUTE_DIR)/top_layer.txt; \
@@ -104,8 +121,8 @@ $(ECO_ROUTE_DIR)/routed.def: $(ECO_ROUTE_DIR)/inputs.sha256
 	done; \
 	test -s $(ECO_ROUTE_DIR)/top_layer.txt || { echo "eco_route: no top layer of $(ECO_TOP_LAYERS) routes the changed nets"; exit 1; }
 	grep '^eco_route:' $(ECO_ROUTE_DIR)/route.log
-	python3 -B scripts/eco_splice.py --patched $(ECO_DIR)/eco.def --routed $(ECO_ROUTE_DIR)/scratch.def \
-	    --nets $(ECO_DIR)/nets.txt --out $@
+	python3 -B scripts/eco_splice.py --patched $(ECO_ROUTE_DEF) --routed $(ECO_ROUTE_DIR)/scratch.def \
+	    --nets $(ECO_ROUTE_NETS) --out $@ $(if $(ECO_CUT),--cut $(ECO_CUT) --tech $(TECH_LEF))
 
 # FILL AND FINAL CHECKS
 $(FINAL_DIR)/inputs.sha256: $(ECO_ROUTE_DIR)/routed.def flow/eco_finish.tcl flow/stage.tcl $(LAYOUT_HOOKS) \
@@ -157,11 +174,11 @@ doc/layout_$(VARIANT)_area.png: $(FINAL_DIR)/final.def $(ECO_DIR)/nets.txt scrip
 
 # UNCHANGED LAYERS
 # The metal and via layers that the ECO leaves as the base layout has them, for the [frozen] layers list
-# of a change of the metal layers alone: all but those of the old and new wiring of every net whose
-# wiring changed.
+# of a change of the metal layers alone: all but those of the wires, patches and vias that it adds or
+# removes, piece by piece.
 .PHONY: eco-layers
 eco-layers: $(ECO_DIR)/layers.txt
 
-$(ECO_DIR)/layers.txt: $(FINAL_DIR)/final.def $(ECO_BASE_DIR)/final.def scripts/eco_layers.py
-	python3 -B scripts/eco_layers.py --tech $(TECH_LEF) --before $(ECO_BASE_DIR)/final.def --after $(FINAL_DIR)/final.def \
-	    --out $@
+$(ECO_DIR)/layers.txt: $(FINAL_DIR)/final.def $(ECO_BASE_DIR)/final.def scripts/eco_layers.py scripts/def_wiring.py
+	python3 -B scripts/eco_layers.py --tech $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --before $(ECO_BASE_DIR)/final.def --after $(FINAL_DIR)/final.def --out $@ --report $(ECO_DIR)/layers_report.txt

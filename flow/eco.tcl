@@ -203,7 +203,8 @@ if {[llength $eco_cells]} {
 
 # WIRES OF THE CHANGED NETS
 # Every net whose pins changed loses its wiring and is routed again, but for an old net that only gains
-# pins, which keeps its wires and gets a branch. Every other net keeps its wires.
+# pins, which keeps its wires and gets a branch, and in a change of the metal layers alone an old net
+# that loses a pin, which keeps its wires to be cut at that pin. Every other net keeps its wires.
 set changed_nets [split [string trim [read [open $::env(ECO_NETS)]]] "\n"]
 set branched {}
 if {[info exists ::env(ECO_BRANCH)] && $::env(ECO_BRANCH) ne ""} {
@@ -211,9 +212,57 @@ if {[info exists ::env(ECO_BRANCH)] && $::env(ECO_BRANCH) ne ""} {
         lappend branched [lindex $line 0]
     }
 }
+set cut {}
+if {[info exists ::env(ECO_CUT)] && $::env(ECO_CUT) ne ""} {
+    set stream [open $::env(ECO_CUT)]
+    foreach line [split [string trim [read $stream]] "\n"] {
+        if {[llength $line]} {
+            dict set cut [lindex $line 0] [lrange $line 1 end]
+        }
+    }
+    close $stream
+}
+
+# Pin shapes of each net to be cut, its lost pins and the pins that it keeps, in database units, for
+# the cut that follows on the DEF.
+proc pin_shapes {stream kind net_name label iterm} {
+    set inst [$iterm getInst]
+    set transform [$inst getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set rect [$box getBox]
+            $transform apply $rect
+            puts $stream "$kind $net_name $label [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+        }
+    }
+}
+set stream [open $stage/cut_pins.txt w]
+dict for {name lost} $cut {
+    set net [eco_find Net $name]
+    foreach entry $lost {
+        set slash [string last / $entry]
+        set iterm [[eco_find Inst [string range $entry 0 [expr {$slash - 1}]]] findITerm [string range $entry [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq $net} {
+            error "eco: the lost pin $entry of $name is missing or still on it"
+        }
+        pin_shapes $stream lost $name $entry $iterm
+    }
+    foreach iterm [$net getITerms] {
+        pin_shapes $stream kept $name [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                puts $stream "kept $name PIN/[$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            }
+        }
+    }
+}
+close $stream
+
 set unwired 0
 foreach name $changed_nets {
-    if {[lsearch -exact $branched $name] >= 0} {
+    if {[lsearch -exact $branched $name] >= 0 || [dict exists $cut $name]} {
         continue
     }
     set net [eco_find Net $name]
@@ -223,7 +272,8 @@ foreach name $changed_nets {
         incr unwired
     }
 }
-puts "eco: [llength $changed_nets] nets to route, $unwired of them had wires, [llength $branched] keep them and get a branch"
+puts "eco: [llength $changed_nets] nets changed, $unwired of them had wires, [llength $branched] keep them and get a branch,\
+    [dict size $cut] keep them and are cut at a lost pin"
 
 # RESULTS
 write_db $stage/eco.odb

@@ -437,6 +437,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--def", dest="def_file", help="routed layout, for the places of spares and registers")
     parser.add_argument("--branch", help="old nets that only gain pins, one a line")
+    parser.add_argument("--cut", help="old nets that lose pins and keep their wiring, each with its lost pins")
     args = parser.parse_args()
 
     # LIBRARY AND NETLISTS
@@ -781,9 +782,12 @@ def main():
     rerouted = sorted(created | altered)
     loaded = sorted(net for net in altered if set(routed.loads[net]) - before.get(net, set()))
     # An old net that only gains pins keeps its wiring and gets a branch; one that loses a pin is routed
-    # again whole.
-    branched = sorted(net for net in altered if before.get(net, set()) <= set(routed.loads[net])
-                      and before_drivers.get(net) == routed.drivers.get(net))
+    # again whole. In a change of the metal layers alone an old net that loses a pin is cut there instead,
+    # and gets a branch too if it also gains one.
+    kept_driver = {net for net in altered if before_drivers.get(net) == routed.drivers.get(net)}
+    cut = sorted(net for net in kept_driver if before.get(net, set()) - set(routed.loads[net])) if args.cut else []
+    branched = sorted(net for net in kept_driver if set(routed.loads[net]) - before.get(net, set())
+                      and (args.cut or before.get(net, set()) <= set(routed.loads[net])))
 
     # ODB EDITS
     def tcl_name(name):
@@ -810,6 +814,10 @@ def main():
         Path(args.branch).write_text("".join(
             f"{net} " + " ".join(f"{instance}/{pin}" for instance, pin in sorted(set(routed.loads[net]) - before[net]))
             + "\n" for net in branched))
+    if args.cut:
+        Path(args.cut).write_text("".join(
+            f"{net} " + " ".join(f"{instance}/{pin}" for instance, pin in sorted(before[net] - set(routed.loads[net])))
+            + "\n" for net in cut))
 
     # EDITED NETLIST
     # The routed netlist's text with the register inputs moved and the new cells added, for the proof
@@ -861,8 +869,12 @@ def main():
         f"eco: {len(rerouted) + len(deleted)} nets changed: {len(created)} created, {len(deleted)} deleted, "
         f"{len(altered)} gain or lose a pin",
         f"eco: {len(loaded)} old nets gain a load"
-        + (f", {len(branched)} of them only gain pins and get a branch" if args.branch else ""),
+        + (f", {len(branched)} of them only gain pins and get a branch" if args.branch and not args.cut else "")
+        + (f", {len(branched)} of them get a branch" if args.cut else ""),
     ]
+    if args.cut:
+        report.append(f"eco: {len(cut)} old nets lose a pin and are cut there, {len(set(cut) - set(branched))} "
+                      "of them with nothing to route")
     report += report_terms
     report += [f"added {instance} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
                for instance, master, pins in new_cells]
@@ -870,7 +882,7 @@ def main():
     report += [f"loaded {net}" for net in loaded]
     report += [f"rerouted {net}" for net in rerouted]
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:7 + len(report_terms)]))
+    print("\n".join(report[:(8 if args.cut else 7) + len(report_terms)]))
     return 0
 
 

@@ -5,11 +5,9 @@ import re
 import sys
 from pathlib import Path
 
+from def_wiring import Refused, Technology, def_units, def_vias, pieces
+
 ROUTING = re.compile(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)\b")
-
-
-class Refused(Exception):
-    pass
 
 
 # DEF SECTIONS
@@ -97,6 +95,8 @@ def main():
     parser.add_argument("--routed", required=True, help="the DEF that the routing session wrote")
     parser.add_argument("--nets", required=True, help="the routed nets, one a line")
     parser.add_argument("--out", required=True, help="the spliced DEF")
+    parser.add_argument("--cut", help="held nets that a cut rewrote, each compared piece by piece")
+    parser.add_argument("--tech", help="technology LEF, for the pieces of the cut nets")
     args = parser.parse_args()
 
     names = sorted({line.strip() for line in Path(args.nets).read_text().splitlines() if line.strip()})
@@ -134,10 +134,34 @@ def main():
     extra = sorted(set(scratch_nets) - set(patched_nets))
     if extra:
         raise Refused(f"{len(extra)} nets of {args.routed} are not in {args.patched}, such as {extra[0]}")
-    changed = [name for name, span in patched_nets.items() if name not in listed
+    # A held net that a cut rewrote is written by the session in its own order, so its wiring is compared
+    # piece by piece.
+    cut = set()
+    if args.cut:
+        cut = {line.split()[0] for line in Path(args.cut).read_text().splitlines() if line.split()} - listed
+    changed = [name for name, span in patched_nets.items() if name not in listed and name not in cut
                and (name not in scratch_nets or text(patched, span) != text(scratch, scratch_nets[name]))]
     if changed:
         raise Refused(f"{len(changed)} held nets differ in {args.routed}, such as {changed[0]}")
+    if cut:
+        if not args.tech:
+            raise Refused("cut nets are named without a technology LEF")
+        patched_text = "".join(patched)
+        scratch_text = "".join(scratch)
+        technology = Technology(args.tech, def_units(patched_text, args.patched))
+        patched_vias = def_vias(patched_text, args.patched)
+        scratch_vias = def_vias(scratch_text, args.routed)
+        for name in sorted(cut):
+            if name not in scratch_nets:
+                raise Refused(f"cut net {name} is missing from {args.routed}")
+            before = text(patched, patched_nets[name])
+            after = text(scratch, scratch_nets[name])
+            if connections(head(before)) != connections(head(after)):
+                raise Refused(f"cut net {name} has other connections in {args.routed}")
+            if sorted(piece[:3] if piece[0] == "via" else piece for piece in pieces(before, patched_vias, technology)) \
+                    != sorted(piece[:3] if piece[0] == "via" else piece for piece in pieces(after, scratch_vias, technology)):
+                raise Refused(f"the wiring of cut net {name} differs in {args.routed}")
+        print(f"eco_splice: {len(cut)} cut nets held with the same wiring, piece by piece")
     patched_special = section(patched, "SPECIALNETS", args.patched)
     scratch_special = section(scratch, "SPECIALNETS", args.routed)
     if patched[patched_special[0]:patched_special[1] + 1] != scratch[scratch_special[0]:scratch_special[1] + 1]:
