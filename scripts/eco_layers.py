@@ -3,106 +3,175 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
-
-# TECHNOLOGY
-def read_technology(path):
-    """Routing and cut layers in order, and the layers of each technology via."""
-    text = Path(path).read_text()
-    layers = []
-    for match in re.finditer(r"^LAYER\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
-        kind = re.search(r"\bTYPE\s+(\w+)", match.group(2))
-        if kind and kind.group(1) in ("ROUTING", "CUT"):
-            layers.append(match.group(1))
-    vias = {}
-    for match in re.finditer(r"^VIA\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
-        vias[match.group(1)] = set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M))
-    if not layers or not vias:
-        sys.exit(f"eco layers: no layers or vias in {path}")
-    return layers, vias
+from def_wiring import Refused, Technology, covered, def_units, def_vias, net_statements, piece_boxes, pieces
 
 
-# DEF
-def read_def(path, vias):
-    """Each net's statement, and the layers of the DEF's own vias."""
-    text = Path(path).read_text()
-    own = {}
-    start = re.search(r"^VIAS\s+\d+\s*;", text, re.M)
-    if start:
-        body = text[start.end():text.index("END VIAS", start.end())]
-        for statement in body.split(";"):
-            name = re.match(r"\s*-\s+(\S+)", statement)
-            if not name:
+# CELL PINS
+def read_cell_pins(paths, units):
+    """Each cell's size and pin rectangles by layer, in DEF units."""
+    cells = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if not size:
                 continue
-            found = set(re.findall(r"\+\s*RECT\s+(\S+)", statement))
-            layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
-            if layers:
-                found |= set(layers.groups())
-            if not found:
-                sys.exit(f"eco layers: via {name.group(1)} of {path} names no layer")
-            own[name.group(1)] = found
-    start = re.search(r"^NETS\s+\d+\s*;", text, re.M)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", match.group(2), re.S | re.M):
+                layer = None
+                for line in pin.group(2).splitlines():
+                    words = line.replace(";", " ").split()
+                    if words[:1] == ["LAYER"]:
+                        layer = words[1]
+                    elif words[:1] == ["RECT"] and layer:
+                        pins.setdefault(pin.group(1), []).append(
+                            (layer, tuple(round(float(value) * units) for value in words[1:5])))
+            cells[match.group(1)] = (round(float(size.group(1)) * units), round(float(size.group(2)) * units), pins)
+    return cells
+
+
+def read_components(text, path):
+    start = re.search(r"^COMPONENTS\s+\d+\s*;", text, re.M)
     if not start:
-        sys.exit(f"eco layers: {path} has no NETS section")
-    nets = {}
-    for statement in text[start.end():text.index("END NETS", start.end())].split(";"):
-        name = re.match(r"\s*-\s+(\S+)", statement)
-        if name:
-            nets[name.group(1)] = " ".join(statement.split())
-    return nets, own
+        raise Refused(f"{path} has no COMPONENTS section")
+    placed = {}
+    for statement in text[start.end():text.index("END COMPONENTS", start.end())].split(";"):
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                         statement, re.S)
+        if found:
+            placed[found.group(1)] = (found.group(2), int(found.group(3)), int(found.group(4)), found.group(5))
+    return placed
 
 
-def wiring_layers(statement, vias, own):
-    """Layers of a net's wires and vias."""
-    found = ROUTING.search(statement)
-    if not found:
-        return set()
-    words = re.sub(r"([()])", r" \1 ", statement[found.start():]).split()
-    layers = set()
-    for index, word in enumerate(words):
-        if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
-            layers.add(words[index + 1])
-        elif index and words[index - 1] == ")" and word in vias:
-            layers |= vias[word]
-        elif index and words[index - 1] == ")" and word in own:
-            layers |= own[word]
-        elif index and words[index - 1] == ")" and not re.fullmatch(r"[-\d]+|[()+*]|NEW|RECT|MASK|VIRTUAL", word):
-            sys.exit(f"eco layers: unknown via {word}")
-    return layers
+def place(box, x, y, width, height, orient):
+    x1, y1, x2, y2 = box
+    if orient == "N":
+        return (x + x1, y + y1, x + x2, y + y2)
+    if orient == "FS":
+        return (x + x1, y + height - y2, x + x2, y + height - y1)
+    if orient == "S":
+        return (x + width - x2, y + height - y2, x + width - x1, y + height - y1)
+    if orient == "FN":
+        return (x + width - x2, y + y1, x + width - x1, y + y2)
+    raise Refused(f"orientation {orient} is not handled")
 
 
-ROUTING = re.compile(r"\+ (ROUTED|FIXED|COVER)\b")
+def connections(statement):
+    head = re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD|USE)\b", statement)[0]
+    return set(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+
+
+def pin_boxes(pairs, placed, cells):
+    """Rectangles by layer of the cell pins that a net's connections name."""
+    boxes = {}
+    for instance, pin in pairs:
+        if instance == "PIN" or instance not in placed:
+            continue
+        master, x, y, orient = placed[instance]
+        if master not in cells:
+            continue
+        width, height, pins = cells[master]
+        for layer, box in pins.get(pin, []):
+            boxes.setdefault(layer, []).append(place(box, x, y, width, height, orient))
+    return boxes
+
+
+# A via is the same piece whichever path layer the DEF writes it from.
+def key(piece):
+    return piece[:3] if piece[0] == "via" else piece
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech", required=True, help="technology LEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the pins that vias land on")
     parser.add_argument("--before", required=True, help="DEF of the base layout")
     parser.add_argument("--after", required=True, help="DEF of the changed layout")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True, help="the pieces added and removed, with their layers")
     args = parser.parse_args()
 
-    order, vias = read_technology(args.tech)
-    before, before_vias = read_def(args.before, vias)
-    after, after_vias = read_def(args.after, vias)
+    texts = {}
+    for label, path in (("before", args.before), ("after", args.after)):
+        with open(path, encoding="latin-1") as stream:
+            texts[label] = stream.read()
+    units = def_units(texts["before"], args.before)
+    if def_units(texts["after"], args.after) != units:
+        sys.exit("eco layers: the two DEFs have other units")
+    technology = Technology(args.tech, units)
+    cells = read_cell_pins(args.lef, units)
+    vias = {label: def_vias(text, path) for (label, text), path in zip(texts.items(), (args.before, args.after))}
+    nets = {label: net_statements(text, path) for (label, text), path in zip(texts.items(), (args.before, args.after))}
+    placed = {label: read_components(text, path) for (label, text), path in zip(texts.items(), (args.before, args.after))}
 
-    # Every layer of the old and the new wiring of each net whose statement differs is changed. A via's
-    # layers include its metal enclosures, so a pin reached again on M1 changes M1 and the cut above it.
-    touched = set()
-    changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
-    for name in changed:
-        touched |= wiring_layers(before.get(name, ""), vias, before_vias)
-        touched |= wiring_layers(after.get(name, ""), vias, after_vias)
-    unknown = touched - set(order)
+    # PIECES ADDED AND REMOVED
+    # Every net's wiring is compared piece by piece. A wire, patch or via that is added or removed changes
+    # its layer, a via its cut layer. A via's enclosure changes a metal layer too, unless the net's
+    # unchanged pieces or the cell pins that it connects cover it on that layer, since those are drawn
+    # alike in both layouts.
+    touched = Counter()
+    lines = []
+    changed_nets = 0
+    for name in sorted(set(nets["before"]) | set(nets["after"])):
+        statements = {label: nets[label].get(name, "") for label in nets}
+        if statements["before"] == statements["after"]:
+            continue
+        found = {label: pieces(statements[label], vias[label], technology) for label in nets}
+        keys = {label: Counter(key(piece) for piece in found[label]) for label in nets}
+        if keys["before"] == keys["after"]:
+            continue
+        changed_nets += 1
+        kept = keys["before"] & keys["after"]
+        covers = {}
+        for piece in found["after"]:
+            if key(piece) in kept:
+                for layer, boxes in piece_boxes(piece, vias["after"], technology).items():
+                    covers.setdefault(layer, []).extend(boxes or [])
+        pairs = connections(statements["before"]) | connections(statements["after"])
+        for label in ("before", "after"):
+            for layer, boxes in pin_boxes(pairs, placed[label], cells).items():
+                covers.setdefault(layer, []).extend(boxes)
+        for label, sign in (("before", "removed"), ("after", "added")):
+            other = "after" if label == "before" else "before"
+            for piece in found[label]:
+                if key(piece) in keys[other]:
+                    continue
+                layers = []
+                if piece[0] == "via":
+                    shapes = piece_boxes(piece, vias[label], technology)
+                    for layer, boxes in shapes.items():
+                        if layer not in technology.routing:
+                            layers.append(layer)
+                        elif boxes is None or not all(covered(box, covers.get(layer, [])) for box in boxes):
+                            layers.append(layer)
+                else:
+                    layers.append(piece[1])
+                for layer in layers:
+                    touched[layer] += 1
+                point = piece[2]
+                lines.append(f"{sign} {name} {piece[0]} {piece[1]} at {point[0] / units:.3f} {point[1] / units:.3f} "
+                             f"changes {' '.join(layers)}")
+
+    unknown = set(touched) - set(technology.order)
     if unknown:
         sys.exit(f"eco layers: layers {sorted(unknown)} are not in {args.tech}")
-    kept = [layer for layer in order if layer not in touched]
-    Path(args.out).write_text("".join(layer + "\n" for layer in kept))
-    print(f"eco layers: {len(changed)} nets differ, changing {' '.join(layer for layer in order if layer in touched)}")
-    print(f"eco layers: unchanged {' '.join(kept)}")
+    kept_layers = [layer for layer in technology.order if layer not in touched]
+    summary = [f"eco layers: {changed_nets} nets change their wiring, {len(lines)} pieces added or removed",
+               "eco layers: changed " + " ".join(f"{layer} ({touched[layer]} pieces)" for layer in technology.order
+                                                 if layer in touched),
+               f"eco layers: unchanged {' '.join(kept_layers)}"]
+    Path(args.report).write_text("\n".join(summary + lines) + "\n")
+    Path(args.out).write_text("".join(layer + "\n" for layer in kept_layers))
+    print("\n".join(summary))
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Refused as refusal:
+        print(f"eco layers: refused: {refusal}")
+        sys.exit(1)
