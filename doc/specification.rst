@@ -917,6 +917,14 @@ never from the branch that feeds the pattern macros, which holds B0's worst setu
 patched registers. It only gains the eight OR2 inputs, so it keeps its wiring and gets a branch from the new pins to
 its nearest old pin.
 
+The tree from the ``rst_n`` port runs through the input buffer and two inverters to ``_009572_``, the asserted
+reset, which has five loads. The pattern-macro branch leaves ``_009572_`` through the OR3 gate ``_072768_`` into
+the macros' address and enable logic. ``net8382`` lies on another branch of ``_009572_``, four buffer levels down
+(``rebuffer8378``, ``rebuffer1915``, ``rebuffer8383`` and ``rebuffer8381``), so the eight new loads slow only the
+last of those buffers and leave the arrival at the pattern macros as it was. The ``rst_n`` paths through
+``net8382`` to the POLY registers become the design's worst setup paths after ECO 2; the design review (row SP-3)
+gives the slack before and after.
+
 The goals were derived from the patch before the first routing run, counted as sign-off counts them:
 
 .. list-table::
@@ -946,6 +954,22 @@ about 9 minutes, without them it proved equal in under 2 minutes. Only the 20 ne
 net held as special wiring; a net that only gains pins keeps its old wiring and gets a branch, because routing it
 again whole changes its delay to every old load. Top layers M3, M4 and M5 are tried in turn, and the lowest that
 routes is kept.
+
+An old net that loses a pin is cut at that pin instead of being routed again. The vias and wire pieces on the lost
+pin go, then any via or patch left with nothing on one side, because a via's enclosure alone is below the minimum
+area. The wire that reached the pin stays, hanging from the rest of the net. It is a whole routed piece, so it
+meets the minimum area, and the driver's diffusion protects it for antennas. A net that also gains a pin gets a
+branch from the new pin to its kept wiring, and a net whose cut leaves no wiring (the old D net of bit 19, which ran
+on M2 over the D pin) is routed whole. The tie net ``spare_wide3_high`` and ECO 1's ``eco1_net_id_bit_0``, which
+only lose pins, are cut and not routed at all. A first trial that also removed the wire reaching each pin left a
+via without its lower wire on the old D net of bit 3, whose stub ran on M4, and removing that via changed V3 and
+M4 as well.
+
+The new routes and branches run on M2 and M3 and reach the cell pins through V1 and V2. The cuts remove V1 and V2
+vias on the lost pins and M2 pieces that lay on a pin's M2 shape. So ECO 2 changes V1, M2, V2 and M3. M1 is not
+changed: every V1 via added or removed lands on a cell pin, and its M1 enclosure lies within the pin's own M1
+shape. ``make eco-layers`` derives the unchanged layers piece by piece from the wiring added and removed, and the
+``frozen`` table names every other metal and via layer: V0, M1, V3 to V9, M4 to M9 and Pad.
 
 Clock tree
 ==========
