@@ -165,9 +165,10 @@ ECO_PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(or $(OPENROAD_GUI),openroad) -gui 
 
 eco-picture: doc/layout_$(VARIANT)_area.png
 
-doc/layout_$(VARIANT)_area.png: $(FINAL_DIR)/final.def $(ECO_DIR)/nets.txt scripts/eco_picture.tcl
+doc/layout_$(VARIANT)_area.png: $(FINAL_DIR)/final.def $(ECO_DIR)/nets.txt $(ECO_DIR)/edits.tcl scripts/eco_picture.tcl
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(FINAL_DIR)/final.def \
-	PICTURE_CELLS='$(ECO)_cell_*' PICTURE_NEW_NETS='$(ECO)_net_*' PICTURE_NETS=$(ECO_DIR)/nets.txt PICTURE_PNG=$@ \
+	PICTURE_CELLS="$(ECO)_cell_* $$(sed -n 's/^eco_take \(.*\)$$/\1/p; s/^eco_disconnect \(.*\) D$$/\1/p' $(ECO_DIR)/edits.tcl)" \
+	PICTURE_NEW_NETS='$(ECO)_net_*' PICTURE_NETS=$(ECO_DIR)/nets.txt PICTURE_PNG=$@ \
 	PICTURE_WIDTH=640 $(ECO_PICTURE_RUN) scripts/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
 	grep '^eco-picture:' $(ECO_DIR)/picture.log
