@@ -342,7 +342,14 @@ signoff: gds power-sources $(if $(filter-out a0,$(VARIANT)),$(PIN_COMPARE_REFERE
 	$(MAKE) --no-print-directory reset-state || failed=1; \
 	$(MAKE) --no-print-directory clock-check || failed=1; \
 	$(if $(filter-out a0,$(VARIANT)),$(MAKE) --no-print-directory pin-compare || failed=1;) \
+	$(if $(ECO),$(MAKE) --no-print-directory final-equivalence || failed=1;) \
 	exit $$failed
+
+# An ECO's final netlist is proved against its patched RTL, without the patched synthesis's stages as
+# hints, since it is the base's netlist with a patch.
+.PHONY: final-equivalence
+final-equivalence:
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FINAL_DIR)/final.v EQUIV_FOLDER=final_equivalence EQUIV_HINTS=
 
 # ============================================================================
 # CLOCK TREE CHECK
