@@ -966,10 +966,12 @@ via without its lower wire on the old D net of bit 3, whose stub ran on M4, and 
 M4 as well.
 
 The new routes and branches run on M2 and M3 and reach the cell pins through V1 and V2. The cuts remove V1 and V2
-vias on the lost pins and M2 pieces that lay on a pin's M2 shape. So ECO 2 changes V1, M2, V2 and M3. M1 is not
-changed: every V1 via added or removed lands on a cell pin, and its M1 enclosure lies within the pin's own M1
-shape. ``make eco-layers`` derives the unchanged layers piece by piece from the wiring added and removed, and the
-``frozen`` table names every other metal and via layer: V0, M1, V3 to V9, M4 to M9 and Pad.
+vias on the lost pins and M2 pieces that lay on a pin's M2 shape. So ECO 2 changes M1, V1, M2, V2 and M3. M1
+changes only through the enclosures of the V1 vias added and removed, each of which lies within the M1 shape of
+the pin that it lands on, so the drawn M1 is the same. Sign-off's ``frozen`` check counts a via on both of its
+metal layers, and so does ``make eco-layers``, which derives the unchanged layers piece by piece from the wiring
+added and removed and lists the covered enclosures apart. The ``frozen`` table names every other metal and via
+layer: V0, V3 to V9, M4 to M9 and Pad. A first closing run with M1 in that list failed on the 19 new V1 vias.
 
 Clock tree
 ==========

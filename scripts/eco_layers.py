@@ -109,10 +109,11 @@ def main():
 
     # PIECES ADDED AND REMOVED
     # Every net's wiring is compared piece by piece. A wire, patch or via that is added or removed changes
-    # its layer, a via its cut layer. A via's enclosure changes a metal layer too, unless the net's
-    # unchanged pieces or the cell pins that it connects cover it on that layer, since those are drawn
-    # alike in both layouts.
+    # its layer, a via its cut layer and both metal layers of its enclosures, as sign-off's frozen check
+    # counts it, even where the net's unchanged pieces or the pin that it lands on cover an enclosure.
+    # Those covered enclosures are listed apart in the report.
     touched = Counter()
+    covered_only = Counter()
     lines = []
     changed_nets = 0
     for name in sorted(set(nets["before"]) | set(nets["after"])):
@@ -140,20 +141,24 @@ def main():
                 if key(piece) in keys[other]:
                     continue
                 layers = []
+                hidden = []
                 if piece[0] == "via":
                     shapes = piece_boxes(piece, vias[label], technology)
                     for layer, boxes in shapes.items():
-                        if layer not in technology.routing:
-                            layers.append(layer)
-                        elif boxes is None or not all(covered(box, covers.get(layer, [])) for box in boxes):
-                            layers.append(layer)
+                        layers.append(layer)
+                        if layer in technology.routing and boxes is not None \
+                                and all(covered(box, covers.get(layer, [])) for box in boxes):
+                            hidden.append(layer)
                 else:
                     layers.append(piece[1])
                 for layer in layers:
                     touched[layer] += 1
+                for layer in hidden:
+                    covered_only[layer] += 1
                 point = piece[2]
                 lines.append(f"{sign} {name} {piece[0]} {piece[1]} at {point[0] / units:.3f} {point[1] / units:.3f} "
-                             f"changes {' '.join(layers)}")
+                             f"changes {' '.join(layers)}"
+                             + (f", its enclosure covered on {' '.join(hidden)}" if hidden else ""))
 
     unknown = set(touched) - set(technology.order)
     if unknown:
@@ -162,7 +167,10 @@ def main():
     summary = [f"eco layers: {changed_nets} nets change their wiring, {len(lines)} pieces added or removed",
                "eco layers: changed " + " ".join(f"{layer} ({touched[layer]} pieces)" for layer in technology.order
                                                  if layer in touched),
-               f"eco layers: unchanged {' '.join(kept_layers)}"]
+               f"eco layers: unchanged {' '.join(kept_layers)}",
+               "eco layers: via enclosures covered by unchanged pieces or pins "
+               + (" ".join(f"{layer} ({covered_only[layer]})" for layer in technology.order if layer in covered_only)
+                  or "none")]
     Path(args.report).write_text("\n".join(summary + lines) + "\n")
     Path(args.out).write_text("".join(layer + "\n" for layer in kept_layers))
     print("\n".join(summary))

@@ -57,12 +57,13 @@ to_ns = "workload_end_ns"
 # FROZEN AGAINST B0 AFTER ECO 1
 # ECO 2 is a change of the metal layers alone, made on the routed layout of B0 after ECO 1: every cell,
 # filler and spare stays where it is (base_layers, placement), and only the nets named in the
-# specification's ECO 2 section change. The layers listed are every layer but V1, M2, V2 and M3, on which
-# the new routes and the cuts at lost pins lie (make eco-layers, piece by piece); nothing is excepted.
+# specification's ECO 2 section change. The layers listed are every layer but M1, V1, M2, V2 and M3, on
+# which the new routes, their vias to the pins and the cuts at lost pins lie (make eco-layers, piece by
+# piece); nothing is excepted.
 [frozen]
 start = "build/arras_gfu_b0_eco1/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["V0", "M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "ECO 2 changes the metal connections of B0 after ECO 1 alone: ports, pins, pin order, outline, the place of every cell, the clock tree, the base layers and every metal and via layer that the ECO's routes leave untouched are those of B0 after ECO 1"
 
 # B0 OUTLINE
