@@ -971,7 +971,8 @@ changes only through the enclosures of the V1 vias added and removed, each of wh
 the pin that it lands on, so the drawn M1 is the same. Sign-off's ``frozen`` check counts a via on both of its
 metal layers, and so does ``make eco-layers``, which derives the unchanged layers piece by piece from the wiring
 added and removed and lists the covered enclosures apart. The ``frozen`` table names every other metal and via
-layer: V0, V3 to V9, M4 to M9 and Pad. A first closing run with M1 in that list failed on the 19 new V1 vias.
+layer: V0, V3 to V9, M4 to M9 and Pad. A first closing run with M1 in that list failed on M1, with 19 changes
+named by net, the five printed being new V1 vias.
 
 Clock tree
 ==========
