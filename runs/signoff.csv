@@ -59,10 +59,10 @@ arras_gfu_b0_eco2,exceptions,2
 arras_gfu_b0_eco2,hold_slack_ns,0.002716
 arras_gfu_b0_eco2,period_ns,0.9434
 arras_gfu_b0_eco2,power_mw,139.666
-arras_gfu_b0_eco2,setup_slack_ns,0.048866
+arras_gfu_b0_eco2,setup_slack_ns,0.051943
 arras_gfu_b0_eco2,synth_cells,48909
 arras_gfu_b0_eco2,timed_endpoints,34182
-arras_gfu_b0_eco2,wire_length_um,1.05071e+06
+arras_gfu_b0_eco2,wire_length_um,1.05072e+06
 arras_gfu_b0_fast,bench_latency_cycles,7
 arras_gfu_b0_fast,bench_ops_per_kcycle,1000
 arras_gfu_b0_fast,bench_workload_end_ns,6314.9
