@@ -97,6 +97,14 @@ export CTS_MAX_SKEW = 40
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE = 10
 
+# The tree keeps its cells within this reach in um of the last supply stack on each rail. Beyond it a rail
+# that stops at a macro's halo is fed from one side, and in the fast grade two clock buffers there drew 2.20%
+# of VSS drop. Half the 10.8 um strap pitch; 2.7 um cost 7 ps more of setup for 0.6 mV less drop. The base
+# grade's trees have no buffer there and are left as they are.
+clock_rail_end_reach_base =
+clock_rail_end_reach_fast = 5.4
+export CLOCK_RAIL_END_REACH = $(clock_rail_end_reach_$(GRADE))
+
 # TIMING REPAIR
 # Margins in ps over the constraints, which already hold 28 ps of setup and 8 ps of hold uncertainty.
 # On one netlist, the hold slack at FF of the ends within 25 ps of failing fell from the placed estimate

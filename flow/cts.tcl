@@ -20,8 +20,72 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # The macros' clock pins stay sinks of the tree builder. Hung on the nearest register leaf nets after
 # the tree instead, they came 120 ps late and the leaves' own registers 80 ps late.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# RAIL ENDS
+# A rail is fed at the M2 to M7 stacks under its net's straps, and beyond the last one from one side
+# only, so a clock buffer near a rail end that stops at a macro's halo can draw the worst drop of the
+# block. The tree builder keeps its cells off placement blockages, so while it runs each row end more
+# than CLOCK_RAIL_END_REACH um beyond the last stack of either rail is blocked. An empty setting blocks
+# nothing.
+set block [ord::get_db_block]
+set rail_end_blockages {}
+if {$::env(CLOCK_RAIL_END_REACH) ne ""} {
+    set reach [expr {round($::env(CLOCK_RAIL_END_REACH) * [$block getDbUnitsPerMicron])}]
+    set stacks [dict create]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getBlockVia]
+                set bottom [expr {$via eq "NULL" ? [[$box getTechVia] getBottomLayer] : [$via getBottomLayer]}]
+                if {[$bottom getName] eq "M2"} {
+                    lassign [$box getViaXY] x y
+                    dict lappend stacks $y $x
+                }
+            }
+        }
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set west [$box xMin]
+        set east [$box xMax]
+        set free_west $west
+        set free_east $east
+        foreach rail [list [$box yMin] [$box yMax]] {
+            set xs {}
+            if {[dict exists $stacks $rail]} {
+                foreach x [dict get $stacks $rail] {
+                    if {$x >= $west && $x <= $east} {
+                        lappend xs $x
+                    }
+                }
+            }
+            if {![llength $xs]} {
+                set free_west $east
+                set free_east $east
+                continue
+            }
+            set xs [lsort -integer $xs]
+            set free_west [expr {max($free_west, [lindex $xs 0] - $reach)}]
+            set free_east [expr {min($free_east, [lindex $xs end] + $reach)}]
+        }
+        if {$free_west > $west} {
+            lappend rail_end_blockages [odb::dbBlockage_create $block $west [$box yMin] $free_west [$box yMax]]
+        }
+        if {$free_east < $east} {
+            lappend rail_end_blockages [odb::dbBlockage_create $block $free_east [$box yMin] $east [$box yMax]]
+        }
+    }
+    puts "cts: [llength $rail_end_blockages] row ends blocked beyond $::env(CLOCK_RAIL_END_REACH) um from the last stack"
+}
+
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+foreach blockage $rail_end_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 report_cts -out_file $stage/cts.rpt
 
 # PROPAGATED CLOCKS
@@ -32,7 +96,6 @@ estimate_parasitics -placement
 # AXI CLOCK BALANCE
 # The AXI tree is shallower than the core tree. Paths between the domains are timed at the core period,
 # so buffers ahead of its root bring its registers to the core registers' mean arrival.
-set block [ord::get_db_block]
 set axi_port [[$block findBTerm axi_clk] getNet]
 set root_buffer ""
 foreach iterm [$axi_port getITerms] {
