@@ -346,12 +346,15 @@ These rows come from the mutant and sign-off runs rather than from a review of t
      - ``make spare-check``: 11,897 free M2 tracks over 2,900 spare inputs at B0's close, at least 2 over each; 0
        router violations in ECO 2's route (runs s18 to s21 record).
    * - SP-3
-     - The asserted reset loads the ``rst_n`` tree, and a net routed again whole changes its delay to every load.
+     - The asserted reset loads the ``rst_n`` tree, and a net routed again whole changes its delay to every load
+       and every layer that its wires use.
      - major
-     - The term is taken off the pattern-macro branch and keeps its wiring with a new branch; ``layers`` in
-       ``frozen`` lists only layers that no touched net uses.
-     - ECO 2's layout: ``rst_n`` paths +58.2 ps before and +43.7 ps after (flow); ``frozen`` 14 of 14 in s21. The
-       endpoints that moved by more than 3 ps were not listed (``make eco-slack`` not run): open.
+     - The term is taken from ``net8382``, four buffers below the asserted reset and off the pattern-macro branch,
+       and keeps its wiring with a new branch. A net that loses a pin is cut at it instead of being routed again,
+       so ECO 2 changes M1, V1, M2, V2 and M3 alone; ``layers`` in ``frozen`` lists every other layer.
+     - ``rst_n`` worst setup +58.2 ps before and +43.7 ps after (flow), +57.3 ps (s22) and +51.9 ps (s24) at
+       sign-off. ``make eco-slack``: five endpoints outside the patch move by 3.1 to 5.4 ps, each on an ``rst_n``
+       path through ``net8382``. ``frozen`` 22 of 22 in s24.
    * - SP-4
      - A taken spare must leave dont_touch before it is edited.
      - minor
@@ -363,3 +366,12 @@ These rows come from the mutant and sign-off runs rather than from a review of t
      - Channels found by query; sets placed outside them; the specification gives the distance in a channel
        (67.6 um in B0).
      - ``make spare-check``, and its failing case without set general36 (25 registers beyond 20 um).
+   * - SP-6
+     - In the fast grade the spare cells take sites that its tree builder had used, so the tree is built anew,
+       and two clock buffers land at a rail end that stops at a permute macro's halo, 9.9 um beyond the last VSS
+       stack. The rail is fed from one side there, and VSS drops 2.20% (s19).
+     - major
+     - While the tree is built, each row end more than 5.4 um (half the strap pitch) beyond the last stack of
+       either rail is blocked, in the fast grade only. B0's tree has no buffer there, and B0's layout is the
+       same with the rule in place.
+     - The fast grade's closing run s25.

@@ -864,7 +864,36 @@ The closing run s16 passed 30 checks, among them timing in both modes at SS, TT 
 +5.8 ps at FF), the static drop, DRC, LVS, equivalence to the patched RTL and its synthesis, the bench with the
 STATUS write run, all planted faults, and the patch's goals (12 cells added, none removed, 31 nets rerouted). Its
 one failure was the pending row of release 1.2's larger patch, which was then removed. Every net outside the patch
-keeps B0's wiring. The hand-off views are those of that layout.
+keeps B0's wiring.
+
+In release 1.4 B0 carries spare cells, and ECO 1 is made again on that base with the same patch. Its closing run
+s22 gave SIGNOFF PASS with 31 checks passed: setup +57.3 ps at SS, hold +2.7 ps at FF, drop 1.75% (VSS), 12
+cells added and 31 nets rerouted. The hand-off views under ``views/b0_eco1/`` are those of that layout.
+
+B0 after ECO 2
+==============
+
+B0 after ECO 2, ``arras_gfu_b0_eco2``, is B0 after ECO 1 changed again in the metal layers alone. POLY 0 resets to
+0x001D100B and the ID reads 0x47465503; everything else behaves as in B0 after ECO 1. The interface document gives
+the reset values by release.
+
+It is a drop-in for B0 after ECO 1 in every view but the masks it changes:
+
+- Die, pins, pin order, clocks, port budgets, latency and throughput are B0's.
+- Every cell, filler and spare stays where it is. The patch takes eight OR2 spares of the set beside the POLY
+  registers and adds, removes, resizes and moves no cell.
+- ECO 2 changes five layers: M1, V1, M2, V2 and M3. Sign-off's ``frozen`` check of closing run s24 found 0 changes
+  on the base layers and on V0, V3 to V9, M4 to M9 and Pad. M1 changes only through the enclosures of the V1 vias
+  added and removed, all of which lie within the pins' own M1, so the drawn M1 is the same; a chip team that
+  counts drawn shapes can reuse the M1 mask, one that counts vias on both layers remakes it.
+- The ``rst_n`` paths through the eight new loads of ``net8382`` set the worst setup slack, +51.9 ps at SS in s24
+  (B0 after ECO 1: +57.3 ps). Hold at FF is +2.7 ps.
+
+``make eco VARIANT=b0_eco2`` builds the layout from B0 after ECO 1's final layout, and ``make handoff-views
+VARIANT=b0_eco2`` its views into ``views/b0_eco2/``. The closing run s24 passed 30 checks, among them ``frozen``,
+the goals (0 cells added, removed, resized or moved, 20 nets rerouted), DRC, LVS and the drop (1.75% VSS). Its
+sign-off equivalence left one stream register undecided at the check's fixed SAT limit; the flow's own proof of
+the final netlist against the patched RTL passes, and the level is listed as not signed off in ``signoff/pending``.
 
 Not yet measured
 ================

@@ -993,6 +993,11 @@ its pin.
 - ``axi_clk`` has the smaller tree and arrived 48.7 ps ahead of ``clk``. Once the tree is built, ``BUFx4`` delay
   cells go in at the root of ``axi_clk`` until the two mean arrivals lie within 10 ps of each other. Two cells
   brought ``axi_clk`` to 4.9 ps behind ``clk``.
+- In the fast grade, while the tree is built, each row end more than 5.4 um (half the strap pitch) beyond the last
+  supply stack of either of its rails is blocked, and the blockages go once the tree stands. Beyond that stack
+  a rail that stops at a macro's halo is fed from one side. With the spare cells in place the builder had put a
+  ``BUFx12f`` leaf and its ``BUFx8`` driver 9.9 um beyond the last VSS stack, beside a permute macro, and VSS
+  dropped 2.20% there (run s19). The base grade's trees put no buffer there and are built without the rule.
 
 The routed A0 tree:
 
