@@ -465,6 +465,43 @@ not timed before the clock tree.
      - 0 (deck)
      - 8,403
 
+   * - `s22`_ B0 ECO 1 on spares
+     - 99def13
+     - sign-off, PASS
+     - +57.3
+     - 0
+     - +2.7
+     - n/a
+     - 0 (deck)
+     - 8,403
+   * - `s22`_ B0 ECO 2 (s23)
+     - ef6c375
+     - sign-off, FAIL (frozen M1)
+     - +51.9
+     - 0
+     - +2.7
+     - n/a
+     - 0 (deck)
+     - 8,403
+   * - `s22`_ B0 ECO 2 (s24)
+     - ceccd08
+     - sign-off, OPEN (equiv, tool row)
+     - +51.9
+     - 0
+     - +2.7
+     - n/a
+     - 0 (deck)
+     - 8,403
+   * - `s22`_ fast with rail-end rule (s25)
+     - 8f4c497
+     - sign-off, PASS
+     - +24.3
+     - 0
+     - +5.3
+     - n/a
+     - 0 (deck)
+     - 8,438
+
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
 .. _p02: p02_slvt_offered.rst
@@ -500,3 +537,4 @@ not timed before the clock tree.
 .. _s16: s16_eco1_register_inputs_closing.rst
 .. _s17: s17_release_1_3.rst
 .. _s18: s18_release_1_4_closing.rst
+.. _s22: s22_release_1_4_eco.rst
