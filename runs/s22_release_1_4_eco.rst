@@ -104,7 +104,22 @@ layers::
 
 ``make eco-layers`` now counts a via the same way and lists the covered enclosures apart, and the ``frozen`` table
 holds V0, V3 to V9, M4 to M9 and Pad (0897f26). s23 passed every other check, DRC and LVS on the cut ends included:
-DRC 3 of 3, LVS 7 of 7, routing 5 of 5, goals 9 of 9.
+DRC 3 of 3, LVS 7 of 7, routing 5 of 5 (no open; the hanging wires are not opens), goals 9 of 9. Sign-off has no
+antenna rules for this kit (N/A); the final stage's own antenna check found 0 violations.
+
+Closing run s24 at ceccd08, ``--record``, beside B0's ``--only ir`` run and the fast grade's trials in clones of their own::
+
+    PASS  frozen       22 of 22 items passed, 282 s
+    OPEN  equiv        5 of 6 items passed, 572 s
+    PASS  drc          3 of 3 items passed, 1119 s
+    PASS  ir           2 of 2 items passed, 1189 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 225 s
+    SIGNOFF OPEN arras_gfu_b0_eco2 (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, record
+
+Figures: setup +51.9 ps at SS, hold +2.7 ps at FF, drop 1.63% VDD and 1.75% VSS, power 139.7 mW, coverage 99.30%
+and 98.56%, mutants 100% and 95%; 0 cells added, removed, resized or moved, 20 nets rerouted. Every own check
+passed, ``final-equivalence`` among them.
 
 ECO 2: sign-off equivalence
 ---------------------------
