@@ -501,6 +501,51 @@ not timed before the clock tree.
      - n/a
      - 0 (deck)
      - 8,438
+   * - `s26`_ release 1.4, A0
+     - 0f64ab6
+     - sign-off, PASS (release)
+     - +44.1
+     - 0
+     - +1.1
+     - n/a
+     - 0 (deck)
+     - 8,179
+   * - `s26`_ release 1.4, B0
+     - 0f64ab6
+     - sign-off, PASS (release; first run killed, out of memory)
+     - +57.3
+     - 0
+     - +2.7
+     - n/a
+     - 0 (deck)
+     - 8,402
+   * - `s26`_ release 1.4, fast
+     - 0f64ab6
+     - sign-off, PASS (release)
+     - +24.3
+     - 0
+     - +5.3
+     - n/a
+     - 0 (deck)
+     - 8,438
+   * - `s26`_ release 1.4, B0 ECO 1
+     - 0f64ab6
+     - sign-off, PASS (release)
+     - +57.3
+     - 0
+     - +2.7
+     - n/a
+     - 0 (deck)
+     - 8,403
+   * - `s26`_ release 1.4, B0 ECO 2
+     - 0f64ab6
+     - sign-off, FAIL (release; equiv, tool row)
+     - +51.9
+     - 0
+     - +2.7
+     - n/a
+     - 0 (deck)
+     - 8,403
 
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
@@ -538,3 +583,4 @@ not timed before the clock tree.
 .. _s17: s17_release_1_3.rst
 .. _s18: s18_release_1_4_closing.rst
 .. _s22: s22_release_1_4_eco.rst
+.. _s26: s26_release_1_4.rst

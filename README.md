@@ -13,13 +13,17 @@ A0, B0, the fast grade, B0 after ECO 1 and B0 after ECO 2.
 
 ![A0, routed: macros, cells and clock nets](doc/layout_a0.png)
 
-**Release 1.4 is not made yet: B0 and the fast grade carry spare cells, B0 after ECO 1 is made again on that base,
-and B0 after ECO 2 (level `arras_gfu_b0_eco2`: POLY 0 resets to 0x001D100B and the ID reads 0x47465503) is made in
-the metal layers alone, changing M1, V1, M2, V2 and M3. B0 after ECO 2 is not signed off: the sign-off
-equivalence leaves one register undecided (see Open).** The figures of this paragraph and the table below come
-from the closing runs s18 (B0, at 283a59e), s22 (B0 after ECO 1, at 99def13), s24 (B0 after ECO 2, at ceccd08)
-and s25 (fast grade, at 8f4c497), all with `--record`, and B0's drop from `signoff run --only ir` on s18's layout
-at ceccd08.
+**Release 1.4 is commit 0f64ab6 (later commits change documents only). B0 and the fast grade carry spare cells,
+B0 after ECO 1 is made again on that base, and B0 after ECO 2 (level `arras_gfu_b0_eco2`: POLY 0 resets to
+0x001D100B and the ID reads 0x47465503) is made in the metal layers alone, changing M1, V1, M2, V2 and M3. A0, B0,
+the fast grade and B0 after ECO 1 are signed off; B0 after ECO 2 is not: the sign-off equivalence leaves one
+register undecided (see Open).** From clean clones of 0f64ab6 with empty build folders, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for A0, B0, the fast grade and B0 after ECO 1, each with every figure
+equal to the record and every own check passing, and SIGNOFF FAIL for B0 after ECO 2 on `equiv` alone (run
+[s26](runs/s26_release_1_4.rst)). B0's first release run was killed for want of memory beside A0's and passed
+when run again. The table's figures come from the closing runs s18 (B0, at 283a59e), s22 (B0 after ECO 1, at
+99def13), s24 (B0 after ECO 2, at ceccd08) and s25 (fast grade, at 8f4c497), all with `--record`, and B0's drop
+from `signoff run --only ir` on s18's layout at ceccd08; the release runs gave the same figures.
 
 | item | B0 with spares (s18) | fast grade with spares (s25) | B0 after ECO 1 (s22) | B0 after ECO 2 (s24) |
 |---|---|---|---|---|
@@ -138,12 +142,12 @@ Closed:
   pass (s24). Its slack before and after (`make eco-slack`) and the wrong-patch stop are in run s22's record.
 - The clock check is seen to fail on parasitics with one clock net taken out (`CLOCK_CHECK_SPEF`, run s22's
   record).
+- Release 1.4 (0f64ab6): release runs of the five levels from clean clones; four pass, B0 after ECO 2 fails on
+  `equiv` alone (s26).
 
 Open:
 - B0 after ECO 2 is not signed off: `equiv` leaves `u_stream.result_p4[9]` undecided at the check's fixed SAT
   conflict limit (a 'tool:' row in `signoff/pending`); the flow's own proof of its final netlist passes.
-- Release 1.4's release runs of the five levels from one clean clone. A0 was built again in this release but not
-  signed off again.
 
 Open, and not counted against a target:
 - The plan's insertion aim of 300 ps at SS is missed by 0.5 ps in A0 and 0.3 ps in B0 and B0 after ECO 1 (cap
@@ -158,8 +162,8 @@ Open, and not counted against a target:
   the fast grade and of B0 after ECO 1. Four more seeds on the fast grade's final layout, with its closing run, covered 266 of its 540
   windows (s11). The rest of that layout, and the windows that no run drew in A0, B0 and B0 after ECO 1, were not
   checked by the deck.
-- Two sign-off runs side by side can run out of memory when both reach the routing check, as the fast grade's
-  first release run did (s17).
+- Two sign-off runs side by side at eight jobs can run out of memory, as the fast grade's first release run of
+  release 1.3 (s17) and B0's of release 1.4 (s26) did; one at a time, or two at four jobs, ran clean.
 
 `signoff/pending` lists the one item of release 1.4 that is not signed off.
 
