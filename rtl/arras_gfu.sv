@@ -281,6 +281,7 @@ module arras_gfu (
 
   // REGISTER ACCESS
 
+  logic         core_reset_now;
   logic         core_reset_seen;
   logic         axi_reset_seen;
   logic         req;
@@ -314,6 +315,7 @@ module arras_gfu (
     .s_axi_rresp     (s_axi_rresp),
     .s_axi_rvalid    (s_axi_rvalid),
     .s_axi_rready    (s_axi_rready),
+    .core_reset_now  (core_reset_now),
     .core_reset_seen (core_reset_seen),
     .axi_reset_seen  (axi_reset_seen),
     .req             (req),
@@ -331,6 +333,7 @@ module arras_gfu (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .core_reset_now  (core_reset_now),
     .core_reset_seen (core_reset_seen),
     .axi_reset_seen  (axi_reset_seen),
     .req             (req),

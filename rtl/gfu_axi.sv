@@ -20,6 +20,7 @@ module gfu_axi (
   output logic [1:0]   s_axi_rresp,
   output logic         s_axi_rvalid,
   input  logic         s_axi_rready,
+  input  logic         core_reset_now,
   input  logic         core_reset_seen,
   output logic         axi_reset_seen,
   output logic         req,
@@ -265,12 +266,14 @@ module gfu_axi (
         s_axi_rvalid <= 1'b0;
       end
 
-      // The ready outputs leave flops on axi_clk, which their output budget
-      // needs, so they cannot foresee a core reset seen at the next edge. A
-      // transfer handshaken at such an edge gets SLVERR.
-      s_axi_awready <= !core_reset_seen && (state_next == IDLE || (state_next == WRITE && !aw_got && !hs_aw));
-      s_axi_wready <= !core_reset_seen && (state_next == IDLE || (state_next == WRITE && !w_got && !hs_w));
-      s_axi_arready <= !core_reset_seen && state_next == IDLE;
+      // The readies leave flops on axi_clk, which their output budget needs,
+      // and close after every edge at which rst_n is sampled 0 or the core
+      // reset is seen. They cannot foresee an rst_n first sampled 0 at the
+      // next axi_clk edge or the clk edge before it, so a transfer handshaken
+      // there gets SLVERR.
+      s_axi_awready <= !core_reset_now && !core_reset_seen && (state_next == IDLE || (state_next == WRITE && !aw_got && !hs_aw));
+      s_axi_wready <= !core_reset_now && !core_reset_seen && (state_next == IDLE || (state_next == WRITE && !w_got && !hs_w));
+      s_axi_arready <= !core_reset_now && !core_reset_seen && state_next == IDLE;
     end
   end
 

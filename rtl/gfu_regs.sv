@@ -3,6 +3,7 @@ module gfu_regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  output logic         core_reset_now,
   output logic         core_reset_seen,
   input  logic         axi_reset_seen,
   input  logic         req,
@@ -51,15 +52,17 @@ module gfu_regs (
 
   // STRETCHED CORE RESET
 
-  // The AXI side sees the core reset only through this flop, which stays
-  // high for two cycles after every rst_n low sample, so even a one-cycle
-  // pulse covers an axi_clk edge. It keeps the rst_n pin out of the axi_clk
-  // flops across the die.
+  // core_reset_seen stays high for two cycles after every rst_n low sample,
+  // so even a one-cycle pulse covers an axi_clk edge. The AXI readies also
+  // take its D input, core_reset_now, so that they close at an axi_clk edge
+  // at which rst_n itself is sampled 0.
   logic core_reset_last;
+
+  assign core_reset_now = !rst_n || core_reset_last;
 
   always_ff @(posedge clk) begin
     core_reset_last <= !rst_n;
-    core_reset_seen <= !rst_n || core_reset_last;
+    core_reset_seen <= core_reset_now;
   end
 
   // REQUEST COPY
