@@ -18,10 +18,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so they carry a 10% derate at every corner.
+# The SRAM macros have a typical view only, so they carry a 10% derate at every corner. Their setup and
+# hold checks take the -cell_check derate, not -cell_delay, and the hold check reads the early one, so
+# both are 1.10 to lengthen setup and hold alike (a 50 ps hold in the library is timed as 55 ps).
 foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64} {
     set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+    set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro]
 }
 
 # MODE
