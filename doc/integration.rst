@@ -308,7 +308,8 @@ document's Resets section):
      - ignored while ``rst_n`` is 0, accepted in the first cycle after
      - accepted
    * - POLY registers and time-out counter
-     - cleared to 0
+     - POLY registers set to their values after ``rst_n`` (interface document, Address map), time-out counter
+       cleared to 0
      - kept
    * - contexts and stream states
      - undefined until each is started or seeded

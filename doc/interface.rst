@@ -554,9 +554,10 @@ Transfers
 - An SLVERR read returns data 0.
 - While the slave is free and out of reset, a transfer is accepted within 8 ``axi_clk`` cycles of its valid
   signals. A register access or a staging write is answered within 8 ``axi_clk`` cycles of its acceptance, and a
-  table commit or table read within 48. A read is accepted only while the slave is free. One accepted at the
-  same edge as a write's first handshake (AW or W) is served after the write, and its bounds count from the
-  write's B handshake.
+  table commit or table read within 48. The slave is busy from a transfer's first handshake to its response
+  handshake, and free otherwise. A read is accepted only while the slave is free. One accepted at the same edge
+  as a write's first handshake (AW or W) is served after the write and starts at the write's B handshake, for its
+  bounds, its time-out window and what it returns.
 
 Address map
 -----------
@@ -757,7 +758,7 @@ Resets
 ======
 
 Both resets are synchronous and active low. At power-up both are applied together for at least one ``axi_clk``
-cycle. After that, ``rf_result_valid``, ``ls_byp_valid``, every AXI valid and ready output, ``s_axi_bresp`` and
+cycle, and they may be released in either order. After that, ``rf_result_valid``, ``ls_byp_valid``, every AXI valid and ready output, ``s_axi_bresp`` and
 ``s_axi_rresp`` are defined. ``scan_out`` is not defined in functional mode, because it follows the last flop of
 each scan chain.
 
@@ -830,7 +831,7 @@ After a scan shift, both resets are applied and the tables are loaded again befo
   carried out at an edge at which ``rst_n`` is sampled 0, so the table word is wholly old or wholly new, and
   which one follows from the operations alone.
 - The POLY registers hold their values after ``rst_n`` (Address map), and the time-out counter 0, after the reset
-  unless a write to them was accepted after the last seen edge. A read answered at or before edge ``t`` returns
+  unless a write to them had both its AW and W handshakes after the last seen edge. A read answered at or before edge ``t`` returns
   the value from before the reset. In B0 after ECO 1 a STATUS write in flight at a seen edge ends with SLVERR and
   has no effect, and the count is 0 after the reset in any case.
 - The ready outputs are registers on ``axi_clk``, so they can still be 1 at the first seen edge. In the cycle
@@ -850,7 +851,8 @@ After a scan shift, both resets are applied and the tables are loaded again befo
   effect. In B0 after ECO 1 a STATUS write follows the same rule: its clear takes effect only if the core carried
   it out at or before the first edge at which ``axi_rst_n`` is sampled 0. A waiting commit is carried out at the first ``clk`` edge from ``A+4`` at which its macro is free, so it
   takes effect only when that edge is at or before the first edge at which ``axi_rst_n`` is sampled 0. A table
-  access waiting in the core is abandoned and is not counted as a time-out.
+  access waiting in the core is abandoned and is not counted as a time-out. An access is counted as a time-out
+  only when its last try, at ``A+67``, comes before the ``clk`` edge at which the core's half follows the reset.
 - Operations, POLY registers, tables, contexts, stream states and the time-out counter are otherwise undisturbed.
 - A transfer presented in the first ``axi_clk`` cycle after the last edge at which ``axi_rst_n`` is sampled 0 is
   accepted at the second ``axi_clk`` edge after that one and completes normally.

@@ -354,7 +354,8 @@ period and no crossing logic is used. The AXI ports are timed against ``axi_clk`
 Both resets are synchronous and active low, and a port accepts nothing while the logic behind it is in reset.
 
 - ``rst_n`` abandons every operation in flight. It clears the pipeline valid bits, the forwarding state, the
-  live-value table, the polynomial registers and the time-out counter. Contexts and stream states are undefined
+  live-value table and the time-out counter, and sets the polynomial registers to their values after ``rst_n``
+  (interface document, Address map). Contexts and stream states are undefined
   after it, and software restarts each with a start or seed step.
 - ``axi_rst_n`` clears the AXI slave and the staging word. Operations go on undisturbed.
 - The profile and pattern tables keep their contents through either reset.
