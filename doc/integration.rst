@@ -291,8 +291,9 @@ Resets
 Both resets enter at the west edge, and both are synchronous and active low. ``rst_n`` is sampled by ``clk`` and
 ``axi_rst_n`` by ``axi_clk``, and the block has no reset synchronizer, so each must come from logic on its own
 clock and meet the west input budget. At power-up both are applied together for at least one ``axi_clk`` cycle.
-A port accepts nothing while the logic behind it is in reset. Each reset alone does this (the interface
-document's Resets section):
+A port accepts nothing while the logic behind it is in reset, apart from the one AXI transfer that the interface
+document's Resets section allows at the start of ``rst_n`` (it ends with SLVERR and has no effect). Each reset
+alone does this (the interface document's Resets section):
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +607,8 @@ Estimates
 ---------
 
 The SRAM Liberty models are typical-only (0.7 V, 25 C). They serve at every corner, and the constraints derate
-their cell delays by 10% early and late. These figures are therefore estimates:
+their delays by 10% early and late and lengthen their setup and hold checks by 10%. These figures are therefore
+estimates:
 
 - Every slack on a path that starts or ends at a macro, and so the block's worst setup and hold slack above.
 - The arcs of the timing models that involve a macro, and the macro clock pins' share of the insertion.

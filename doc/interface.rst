@@ -834,8 +834,10 @@ After a scan shift, both resets are applied and the tables are loaded again befo
   unless a write to them had both its AW and W handshakes after the last seen edge. A read answered at or before edge ``t`` returns
   the value from before the reset. In B0 after ECO 1 a STATUS write in flight at a seen edge ends with SLVERR and
   has no effect, and the count is 0 after the reset in any case.
-- The ready outputs are registers on ``axi_clk``, so they can still be 1 at the first seen edge. In the cycle
-  after every seen edge, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0.
+- The readies are registers on ``axi_clk``, so a transfer can still be taken at the first ``axi_clk`` edge at or
+  after the first edge at which ``rst_n`` is sampled 0. It ends with SLVERR and has no effect. At every later
+  ``axi_clk`` edge at which ``rst_n`` is sampled 0 or the AXI side sees the core in reset, the readies are 0. In
+  the cycle after every seen edge, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0.
 - When no response is waiting, a transfer presented in the ``axi_clk`` cycle that begins at the first edge at
   which the AXI side no longer sees the core in reset is accepted at the next ``axi_clk`` edge and completes
   normally. A transfer presented earlier, while the readies are 0, waits and is accepted at the same edge.
@@ -871,6 +873,11 @@ Reset cases that the testbench covers
      - Operations in flight give no result. A read presented after the first seen edge, or in the cycle that begins
        at the first edge no longer seen, is accepted at the second ``axi_clk`` edge after the last seen one and
        completes normally.
+   * - ``rst_n`` for one to four ``clk`` cycles from an ``axi_clk`` edge ``t`` and from an edge between two, with a
+       POLY write and a POLY read presented in each ``axi_clk`` cycle from the one before ``t`` to the second after
+     - No handshake falls at an ``axi_clk`` edge when ``rst_n`` was sampled 0 at the ``axi_clk`` edge before it. A
+       transfer taken at the first ``axi_clk`` edge at or after the reset's first edge ends with SLVERR, and every
+       other one is accepted after the reset and completes normally.
    * - a POLY write, a POLY read, a staging write and a commit, each presented in every cycle from 11 cycles before
        to 1 cycle after edge ``t`` of a one- or two-cycle ``rst_n``
      - The response, the POLY value, the staging word and the table word are as given above, also when the master

@@ -351,7 +351,8 @@ Clocks, resets and test modes
 rising edge of ``clk``. Both enter at the west edge. Paths between the domains are single-cycle paths at the core
 period and no crossing logic is used. The AXI ports are timed against ``axi_clk`` at the block boundary.
 
-Both resets are synchronous and active low, and a port accepts nothing while the logic behind it is in reset.
+Both resets are synchronous and active low, and a port accepts nothing while the logic behind it is in reset,
+apart from the one AXI transfer that the interface document's Resets section allows at the start of ``rst_n``.
 
 - ``rst_n`` abandons every operation in flight. It clears the pipeline valid bits, the forwarding state, the
   live-value table and the time-out counter, and sets the polynomial registers to their values after ``rst_n``
@@ -367,6 +368,10 @@ Both resets are synchronous and active low, and a port accepts nothing while the
 - The core's half of the handshake and the table-access sequencer in ``gfu_regs`` take the same stretched reset.
   After a one-cycle pulse the AXI side may drop its request only at the ``clk`` edge after the pulse, and a core
   half on the bare ``rst_n`` would already be out of reset at that edge and take the request again.
+- The AXI readies take the stretched reset flop's D input as well as its output, so they close at an ``axi_clk``
+  edge at which ``rst_n`` is sampled 0. The output alone reaches the AXI side one ``axi_clk`` edge late, and a
+  transfer would then be taken a whole ``axi_clk`` cycle into the reset. The ready flops take ``rst_n`` within the
+  core cycle under the west budget, as the other control flops do.
 - ``axi_rst_n`` clears the staging word at its ``axi_clk`` edge, and the core's half follows at the next ``clk``
   edge. A table access still waiting in ``gfu_regs`` at that edge is held off there, or a commit would write the
   cleared word under the copied write flag.
@@ -1178,8 +1183,9 @@ Timing budget
 
 The usable cycle for a path inside one tile is (943.4 - 28) / 1.05 = 872 ps, taking 28 ps of uncertainty and 5% of
 derate on the path. A path between tiles also loses up to 60 ps of skew, which leaves 812 ps. The SRAM Liberty
-files are typical only (0.7 V, 25 C), sign-off derates them by 10%, and every figure that involves a macro is an
-estimate. A macro gives read data 218 ps after its clock, 240 ps after the derate.
+files are typical only (0.7 V, 25 C), so sign-off derates the macros' delays and their setup and hold checks by
+10%, and every figure that involves a macro is an estimate. A macro gives read data 218 ps after its clock, 240 ps
+after the derate.
 
 .. list-table::
    :header-rows: 1

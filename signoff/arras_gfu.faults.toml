@@ -29,6 +29,11 @@ patch = "tests/cases/core_reset_read_kept.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
+name = "core_reset_ready_late"
+patch = "tests/cases/core_reset_ready_late.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
 name = "read_before_write"
 patch = "tests/cases/read_before_write.patch"
 fails = "bench:run/test=table_busy"

@@ -32,6 +32,12 @@ build = "make eco-source VARIANT=b0_eco1"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
+name = "core_reset_ready_late"
+patch = "tests/cases/core_reset_ready_late.patch"
+build = "make eco-source VARIANT=b0_eco1"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
 name = "read_before_write"
 patch = "tests/cases/read_before_write.patch"
 build = "make eco-source VARIANT=b0_eco1"

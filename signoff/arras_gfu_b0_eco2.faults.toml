@@ -33,6 +33,12 @@ build = "make eco-source VARIANT=b0_eco2"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
+name = "core_reset_ready_late"
+patch = "tests/cases/core_reset_ready_late.patch"
+build = "make eco-source VARIANT=b0_eco2"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
 name = "read_before_write"
 patch = "tests/cases/read_before_write.patch"
 build = "make eco-source VARIANT=b0_eco2"
