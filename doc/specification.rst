@@ -712,7 +712,7 @@ The old D net already carries each register's reset and hold terms, so each patc
      - cells
    * - ``timeouts[i]``
      - old D and not (REQUEST and STATUS and write and ``request_strobes[1]``)
-     - one OR4 of the four inverted terms, shared, and an AND2 for each of the 8 bits
+     - one NAND4 of the four terms, shared, and an AND2 for each of the 8 bits
    * - ``ack_error``
      - old D and (not STATUS or not write or a table state)
      - one OA31
@@ -724,8 +724,8 @@ The old D net already carries each register's reset and hold terms, so each patc
      - one OR2
 
 The table states (TABLE, TABLE_DATA, TABLE_PIECE) load their own response, so the response terms leave them
-alone, and each new D equals the patched synthesis's D in every state, reachable or not. The terms are eight nets
-of the routed netlist: not REQUEST, the table states, write, not write, not ``request_strobes[1]``, not ID, not
+alone, and each new D equals the patched synthesis's D in every state, reachable or not. The terms are nine nets
+of the routed netlist: REQUEST, STATUS, ``request_strobes[1]``, the table states, write, not write, not ID, not
 STATUS, and the ID read term of the read multiplexer. None of them is on the ``rst_n`` tree. We derive the goals
 from this patch before any layout run, counted as sign-off counts them:
 
@@ -738,13 +738,13 @@ from this patch before any layout run, counted as sign-off counts them:
      - from
    * - ``cells_added``
      - 12
-     - 8 AND2x2, 2 OA31x2, 1 OR4x1 and 1 OR2x2
+     - 8 AND2x2, 2 OA31x2, 1 NAND4xp75 and 1 OR2x2
    * - ``cells_removed``
      - 0
      - every old gate stays
    * - ``nets_rerouted``
-     - 31
-     - 12 new nets, the 11 old D nets (each loses its D pin and gains a new cell's input) and the 8 term nets
+     - 32
+     - 12 new nets, the 11 old D nets (each loses its D pin and gains a new cell's input) and the 9 term nets
        (each gains loads); no net is deleted
    * - ``die_area_um2``
      - 51,916
@@ -753,30 +753,31 @@ from this patch before any layout run, counted as sign-off counts them:
 The ECO script prints the same three counts (``build/arras_gfu_b0_eco1/eco/netlist.txt``). The goals leave no
 margin, so any repair cell or any extra rerouted net shows as a miss.
 
-The layout kept is that of run e04. Its timing is the flow's own, on extracted wires, and B0's final layout is
-timed the same way:
+The layout of B0 after ECO 1 is made on B0's layout with spares. Its timing is the flow's own, on extracted wires,
+and B0's final layout is timed the same way (both built at the commit that the README names for the current
+figures):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 32 28
 
    * - item
-     - run e04
+     - B0 after ECO 1
      - B0's final layout
    * - cells added and removed
      - 12 and 0
      -
    * - nets created, and old nets with a pin gained or lost
-     - 12 and 19
+     - 12 and 20
      -
    * - filler removed and put back
-     - 716,328
+     - 714,247
      -
    * - nets routed
-     - 31 of 31, about 590 um
+     - 32 of 32, 728.1 um
      -
    * - nets held as special wiring
-     - 61,531, none changed
+     - 60,930, none changed
      -
    * - router violations
      - 0
@@ -785,19 +786,19 @@ timed the same way:
      - 0, 0 and 0
      -
    * - setup at SS, whole design
-     - +62.0 ps
-     - +62.0 ps
+     - +60.0 ps
+     - +63.0 ps
    * - ``rst_n`` paths at SS
-     - +65.4 ps
-     - +65.4 ps
+     - +202.6 ps
+     - +202.6 ps
    * - hold at FF, whole design
      - +8.1 ps
      - +8.1 ps
    * - slew, capacitance and fanout violations
      - 0
-     -
+     - 0
    * - ``clk`` insertion and skew at SS
-     - 256.2 to 300.3 ps, 44.1 ps
+     - 257.5 to 301.8 ps, 44.3 ps
      - the same
 
 The ID terms of the read multiplexer now also reach the new cells beside ``ack_rdata[0]`` and ``[1]``, so the

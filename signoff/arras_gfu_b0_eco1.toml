@@ -71,7 +71,7 @@ max = 51916
 
 # PATCH SIZE
 # Derived in the specification's ECO 1 section from the patch at the changed registers' inputs, before
-# any layout run: 12 cells added, none removed, and 31 nets created or with a pin gained or lost. No
+# any layout run: 12 cells added, none removed, and 32 nets created or with a pin gained or lost. No
 # other net is routed again.
 [[goal]]
 figure = "cells_added"
@@ -83,7 +83,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 31
+max = 32
 
 # HAND-OFF VIEWS
 # make handoff writes them from the routed layout, and make handoff-views copies them here.

@@ -1,11 +1,12 @@
 # TERMS
 # Each term is a net that B0's routed netlist already carries, found by its function of the request
 # and state registers. Registers are named as in the RTL, and a bus compare counts from its lowest bit.
-term not_request   !(u_regs.state == 1)
+term request       u_regs.state == 1
+term status        u_regs.request_address == 1
+term strobe_1      u_regs.request_strobes[1]
 term table_state   u_regs.state == 2 | u_regs.state == 3 | u_regs.state == 4
 term write         u_regs.request_write
 term not_write     !u_regs.request_write
-term not_strobe_1  !u_regs.request_strobes[1]
 term not_id        !(u_regs.request_address == 0)
 term not_status    !(u_regs.request_address == 1)
 term id_read       u_regs.request_address == 0 & !u_regs.request_write & !(u_regs.state == 2 | u_regs.state == 3 | u_regs.state == 4)
@@ -13,7 +14,7 @@ term id_read       u_regs.request_address == 0 & !u_regs.request_write & !(u_reg
 # COUNT CLEAR
 # A STATUS write with byte 1 strobed, in REQUEST, masks the count's next value. The old input already
 # carries the reset and the increment.
-cell keep_count  OR4x1_ASAP7_75t_L   A=not_request B=not_status C=not_write D=not_strobe_1
+cell keep_count  NAND4xp75_ASAP7_75t_L A=request B=status C=write D=strobe_1
 cell count_0     AND2x2_ASAP7_75t_L  A=old(u_regs.timeouts[0]) B=keep_count
 cell count_1     AND2x2_ASAP7_75t_L  A=old(u_regs.timeouts[1]) B=keep_count
 cell count_2     AND2x2_ASAP7_75t_L  A=old(u_regs.timeouts[2]) B=keep_count
