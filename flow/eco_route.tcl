@@ -173,6 +173,7 @@ puts "eco_route: $trunk_nets held nets under a non-default rule, kept clear by [
 # also takes the old wiring as its special wiring, so that the branch may end on it. The branch is added
 # to the old net's wiring afterwards.
 set branch_nets {}
+set junction_spares {}
 foreach {name new_pins} $branches {
     set net [$block findNet $name]
     set new_iterms {}
@@ -198,8 +199,7 @@ foreach {name new_pins} $branches {
     }
     set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set junction ""
-    set nearest ""
+    set old_pins {}
     foreach iterm [$net getITerms] {
         if {[lsearch -exact $new_iterms $iterm] >= 0} {
             continue
@@ -207,15 +207,14 @@ foreach {name new_pins} $branches {
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-            set junction $iterm
-        }
+        lappend old_pins [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $iterm]
     }
-    if {$junction eq ""} {
+    if {![llength $old_pins]} {
         error "eco_route: net $name has no old pin"
     }
+    set old_pins [lsort -real -index 0 $old_pins]
+    lassign [lindex $old_pins 0] nearest junction
+    dict set junction_spares $net [lrange $old_pins 1 end]
     set branch [odb::dbNet_create $block eco_branch_[dict size $branch_nets]]
     foreach iterm [concat $new_iterms [list $junction]] {
         $iterm connect $branch
@@ -275,8 +274,42 @@ puts "eco_route: [dict size $held] nets held as special wiring, $held_shapes sha
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock $::env(CLOCK_TRUNK_LAYERS)
 set cell_count [llength [$block getInsts]]
 set_nets_to_route $route_names
-global_route -congestion_report_file $scratch/congestion.rpt
-detailed_route -output_drc $scratch/drc.rpt -verbose 1
+
+# A junction pin can be shut in by held metal, and then the router finds no access point on it. That
+# branch ends at its net's next nearest old pin instead, and the routing starts again, up to three times.
+set junction_moves 0
+while 1 {
+    global_route -congestion_report_file $scratch/congestion.rpt
+    if {![catch {tee -variable route_output "detailed_route -output_drc $scratch/drc.rpt -verbose 1"} message]} {
+        break
+    }
+    if {$junction_moves >= 3 || ![regexp {No access point for (\S+)/(\S+) } $route_output -> shut_inst shut_pin]} {
+        error $message
+    }
+    set moved 0
+    dict for {net kept} $branch_nets {
+        lassign $kept branch wire new_iterms junction
+        if {[[$junction getInst] getName] ne $shut_inst || [[$junction getMTerm] getName] ne $shut_pin} {
+            continue
+        }
+        set spares [dict get $junction_spares $net]
+        if {![llength $spares]} {
+            error "eco_route: $shut_inst/$shut_pin has no access point and [$net getName] has no other old pin"
+        }
+        $junction connect $net
+        lassign [lindex $spares 0] nearest next
+        $next connect $branch
+        dict set junction_spares $net [lrange $spares 1 end]
+        dict set branch_nets $net [list $branch $wire $new_iterms $next]
+        puts [format "eco_route: %s/%s has no access point, so the branch of %s ends at %s/%s, %.1f um from its new pins' centre" \
+            $shut_inst $shut_pin [$net getName] [[$next getInst] getName] [[$next getMTerm] getName] [expr {$nearest / 1000.0}]]
+        set moved 1
+    }
+    if {!$moved} {
+        error $message
+    }
+    incr junction_moves
+}
 
 # The router's count includes each trunk shape against its own blockage, so only its markers on a
 # routed net count here. While a branch routes, its old net's wiring belongs to the branch and the other
