@@ -853,30 +853,30 @@ gaps of at most 30 um between macros whose pin edges face): a change deep in a c
      - B0
      - fast grade
    * - registers, of them in the channels, in the control units
-     - 6,762, 1,070, 1,601
-     - 6,762, 1,166, 1,496
+     - 6,762, 1,184, 1,576
+     - 6,762, 995, 1,563
    * - general sets on the grid, the control grid, completion
-     - 63, 10, 18 (91)
-     - 64, 11, 16 (91)
+     - 62, 8, 13 (83)
+     - 66, 11, 15 (92)
    * - register-width sets
      - 5
      - 5
    * - cells, area
-     - 1,374 (2.3% of 59,116 placed cells), 138.1 um2 (0.27% of the 50,921.7 um2 core)
-     - 1,374, 138.1 um2
+     - 1,262, 126.7 um2 (0.27% of the 50,921.7 um2 core)
+     - 1,388, 139.5 um2 (0.29%)
    * - farthest register outside the channels from a complete general set
      - 16.0 um
      - 16.0 um
    * - farthest register in a channel from a set
-     - 67.6 um
-     - 63.6 um
+     - 67.1 um
+     - 52.4 um
 
-A register inside a channel can thus be up to 67.6 um from the nearest set (B0), beyond the x2 gates' reach:
+A register inside a channel can thus be up to 67.1 um from the nearest set (B0), beyond the x2 gates' reach:
 a change there needs the base layers.
 
 Spare pin access. ASAP7's input pins are on M1 and are reached from M2, and a cell under held M2 wiring can't be
 reached in a metal-only change whatever its top layer (run e01). The stage therefore puts M2 blockages over every
-spare input pin's column (5,216 blockages over 2,900 tied inputs in B0), apart from the tie connection, which takes
+spare input pin's column (4,772 blockages over 2,660 tied inputs in B0), apart from the tie connection, which takes
 a track 153 nm into the row. The blockages stand while the first detailed route runs, so that no other net takes
 those tracks, and are released right after it (``flow/route.tcl``), before the router's repair passes. Kept through
 the repairs, they left 1,131 router violations (corner spacing, end of line and shorts against the blockages), in
@@ -886,7 +886,7 @@ The project's own check, ``make spare-check`` (``scripts/check_spares.py``, run 
 levels with spares), measures on the final layout the largest distance from a register outside the channels to a
 complete general set, the count of each kind of set and of each set's cells, and the free M2 tracks over each
 spare's inputs. It fails above 20 um, on an incomplete set, and on an input pin with no free M2 track. It was seen
-to fail with one set left out (``make spare-check VARIANT=b0 SPARE_CHECK_DROP=general36``: 25 registers beyond
+to fail with one set left out (``make spare-check VARIANT=b0 SPARE_CHECK_DROP=general36``: 15 registers beyond
 20 um). ``make spare-map`` draws the sets over the layout:
 
 .. image:: spare_map_b0.png
