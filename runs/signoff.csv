@@ -19,18 +19,18 @@ arras_gfu_b0,bench_latency_cycles,7
 arras_gfu_b0,bench_ops_per_kcycle,1000
 arras_gfu_b0,bench_workload_end_ns,7147.8
 arras_gfu_b0,bench_workload_start_ns,3372.8
-arras_gfu_b0,cell_area_um2,8401.61
+arras_gfu_b0,cell_area_um2,8339.13
 arras_gfu_b0,core_area_um2,50921.7
 arras_gfu_b0,die_area_um2,51915.3
 arras_gfu_b0,excepted_endpoints,0
 arras_gfu_b0,exceptions,2
-arras_gfu_b0,hold_slack_ns,0.002712
+arras_gfu_b0,hold_slack_ns,0.005575
 arras_gfu_b0,period_ns,0.9434
-arras_gfu_b0,power_mw,139.663
-arras_gfu_b0,setup_slack_ns,0.057323
-arras_gfu_b0,synth_cells,48336
+arras_gfu_b0,power_mw,139.773
+arras_gfu_b0,setup_slack_ns,0.064437
+arras_gfu_b0,synth_cells,48284
 arras_gfu_b0,timed_endpoints,34182
-arras_gfu_b0,wire_length_um,1.05035e+06
+arras_gfu_b0,wire_length_um,1.04898e+06
 arras_gfu_b0_eco1,bench_latency_cycles,7
 arras_gfu_b0_eco1,bench_ops_per_kcycle,1000
 arras_gfu_b0_eco1,bench_workload_end_ns,7147.8
