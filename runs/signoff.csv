@@ -67,15 +67,15 @@ arras_gfu_b0_fast,bench_latency_cycles,7
 arras_gfu_b0_fast,bench_ops_per_kcycle,1000
 arras_gfu_b0_fast,bench_workload_end_ns,6314.9
 arras_gfu_b0_fast,bench_workload_start_ns,2979.8
-arras_gfu_b0_fast,cell_area_um2,8437.94
+arras_gfu_b0_fast,cell_area_um2,8475.98
 arras_gfu_b0_fast,core_area_um2,50921.7
 arras_gfu_b0_fast,die_area_um2,51915.3
 arras_gfu_b0_fast,excepted_endpoints,0
 arras_gfu_b0_fast,exceptions,2
-arras_gfu_b0_fast,hold_slack_ns,0.005261
+arras_gfu_b0_fast,hold_slack_ns,0.003535
 arras_gfu_b0_fast,period_ns,0.8333
-arras_gfu_b0_fast,power_mw,157.83
-arras_gfu_b0_fast,setup_slack_ns,0.024311
-arras_gfu_b0_fast,synth_cells,49112
+arras_gfu_b0_fast,power_mw,158.016
+arras_gfu_b0_fast,setup_slack_ns,0.02385
+arras_gfu_b0_fast,synth_cells,49326
 arras_gfu_b0_fast,timed_endpoints,34182
-arras_gfu_b0_fast,wire_length_um,1.0258e+06
+arras_gfu_b0_fast,wire_length_um,1.03281e+06
