@@ -35,18 +35,18 @@ arras_gfu_b0_eco1,bench_latency_cycles,7
 arras_gfu_b0_eco1,bench_ops_per_kcycle,1000
 arras_gfu_b0_eco1,bench_workload_end_ns,7147.8
 arras_gfu_b0_eco1,bench_workload_start_ns,3372.8
-arras_gfu_b0_eco1,cell_area_um2,8402.94
+arras_gfu_b0_eco1,cell_area_um2,8340.56
 arras_gfu_b0_eco1,core_area_um2,50921.7
 arras_gfu_b0_eco1,die_area_um2,51915.3
 arras_gfu_b0_eco1,excepted_endpoints,0
 arras_gfu_b0_eco1,exceptions,2
-arras_gfu_b0_eco1,hold_slack_ns,0.002717
+arras_gfu_b0_eco1,hold_slack_ns,0.005598
 arras_gfu_b0_eco1,period_ns,0.9434
-arras_gfu_b0_eco1,power_mw,139.665
-arras_gfu_b0_eco1,setup_slack_ns,0.057285
-arras_gfu_b0_eco1,synth_cells,48479
+arras_gfu_b0_eco1,power_mw,139.776
+arras_gfu_b0_eco1,setup_slack_ns,0.063701
+arras_gfu_b0_eco1,synth_cells,48377
 arras_gfu_b0_eco1,timed_endpoints,34182
-arras_gfu_b0_eco1,wire_length_um,1.05054e+06
+arras_gfu_b0_eco1,wire_length_um,1.04919e+06
 arras_gfu_b0_eco2,bench_latency_cycles,7
 arras_gfu_b0_eco2,bench_ops_per_kcycle,1000
 arras_gfu_b0_eco2,bench_workload_end_ns,7147.8
