@@ -51,18 +51,18 @@ arras_gfu_b0_eco2,bench_latency_cycles,7
 arras_gfu_b0_eco2,bench_ops_per_kcycle,1000
 arras_gfu_b0_eco2,bench_workload_end_ns,7147.8
 arras_gfu_b0_eco2,bench_workload_start_ns,3372.8
-arras_gfu_b0_eco2,cell_area_um2,8402.94
+arras_gfu_b0_eco2,cell_area_um2,8340.56
 arras_gfu_b0_eco2,core_area_um2,50921.7
 arras_gfu_b0_eco2,die_area_um2,51915.3
 arras_gfu_b0_eco2,excepted_endpoints,0
 arras_gfu_b0_eco2,exceptions,2
-arras_gfu_b0_eco2,hold_slack_ns,0.002716
+arras_gfu_b0_eco2,hold_slack_ns,0.005598
 arras_gfu_b0_eco2,period_ns,0.9434
-arras_gfu_b0_eco2,power_mw,139.666
-arras_gfu_b0_eco2,setup_slack_ns,0.051943
-arras_gfu_b0_eco2,synth_cells,48909
+arras_gfu_b0_eco2,power_mw,139.776
+arras_gfu_b0_eco2,setup_slack_ns,0.048849
+arras_gfu_b0_eco2,synth_cells,48740
 arras_gfu_b0_eco2,timed_endpoints,34182
-arras_gfu_b0_eco2,wire_length_um,1.05072e+06
+arras_gfu_b0_eco2,wire_length_um,1.04933e+06
 arras_gfu_b0_fast,bench_latency_cycles,7
 arras_gfu_b0_fast,bench_ops_per_kcycle,1000
 arras_gfu_b0_fast,bench_workload_end_ns,6314.9
