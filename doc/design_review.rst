@@ -349,12 +349,13 @@ These rows come from the mutant and sign-off runs rather than from a review of t
      - The asserted reset loads the ``rst_n`` tree, and a net routed again whole changes its delay to every load
        and every layer that its wires use.
      - major
-     - The term is taken from ``net8382``, four buffers below the asserted reset and off the pattern-macro branch,
-       and keeps its wiring with a new branch. A net that loses a pin is cut at it instead of being routed again,
-       so ECO 2 changes M1, V1, M2, V2 and M3 alone; ``layers`` in ``frozen`` lists every other layer.
-     - ``rst_n`` worst setup +58.2 ps before and +43.7 ps after (flow), +57.3 ps (s22) and +51.9 ps (s24) at
-       sign-off. ``make eco-slack``: five endpoints outside the patch move by 3.1 to 5.4 ps, each on an ``rst_n``
-       path through ``net8382``. ``frozen`` 22 of 22 in s24.
+     - The term is taken from a net off the pattern-macro branch (``net2032`` on the present base, five buffer
+       levels below the asserted reset), and keeps its wiring with a new branch. A net that loses a pin is cut at
+       it instead of being routed again, so ECO 2 changes M1, V1, M2, V2 and M3 alone; ``layers`` in ``frozen``
+       lists every other layer.
+     - ``make eco-slack`` (s27): ``net2032``'s worst setup +99.6 ps before and +94.2 ps after, 114 endpoint checks
+       outside the patch move by at most 6.5 ps, all through ``net2032``; worst setup +63.7 ps (B0 after ECO 1) and
+       +48.8 ps (B0 after ECO 2) at sign-off, at a POLY 0 register. ``frozen`` 22 of 22 in s27.
    * - SP-4
      - A taken spare must leave dont_touch before it is edited.
      - minor

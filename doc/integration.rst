@@ -6,14 +6,16 @@ Arras-GFU is one flat ASAP7 block, ``arras_gfu``, built from one netlist in two 
 present outline, and B0 cedes an east strip to the growing load-store slot. Both outlines have the same ports, pin
 order, constraints and targets, and the chip places either one as a hard block with pins on all four edges.
 
-A0 and B0 are signed off, A0 by its closing run s09 and B0 by s10, with every own check passing, and both
-passed the release runs of release 1.0 (s09 and s10). The fast grade is B0 closed again at 1.2 GHz, a drop-in for
-B0 with its own sign-off level, signed off by its closing run s11 (section Fast grade). All three passed the
-release runs of release 1.1 (s12), and A0's and B0's figures there equal release 1.0's. B0 after ECO 1 is B0
-with a late change of its register block, signed off with the others by the release runs of release 1.3 (s17,
-section B0 after ECO 1). Each figure below names the
-run in ``runs/``, the make target or the view that gave it. Figures that rest on the typical-only SRAM models are
-marked as estimates, and what has not been measured is said to be so.
+The present layouts of all five levels (A0, B0, the fast grade, B0 after ECO 1 and B0 after ECO 2) are those of
+the closing runs s27, made after the AXI readies gained ``rst_n`` as sampled at their own edge and the macros'
+setup and hold checks gained the 10% derate. A0, B0, the fast grade and B0 after ECO 1 are signed off by those
+runs, with every own check passing; B0 after ECO 2 is not (section B0 after ECO 2). In s27 the worst setup and
+hold slacks at SS and FF are +55.9 and +2.0 ps (A0), +64.4 and +5.6 ps (B0), +23.9 and +3.5 ps (fast grade) and
++63.7 and +5.6 ps (B0 after ECO 1), each worst hold at a macro input, and the worst drop is 1.73%, 1.76%, 1.84%
+and 1.76%. Figures below that name an earlier run (s09, s10, s11) come from the layouts of release 1.0 and 1.1,
+whose pins, floorplan, grid and chains the present layouts keep, and were not measured again unless s27 is named.
+Each figure names the run in ``runs/``, the make target or the view that gave it. Figures that rest on the
+typical-only SRAM models are marked as estimates, and what has not been measured is said to be so.
 
 Outlines
 ========
@@ -428,13 +430,13 @@ specification's Timing budget section.
   changes no earlier than that arrival.
 - In shift every port has 750 ps each way at the 10 ns period, on ``clk`` or on ``axi_clk`` for the AXI ports and
   ``axi_rst_n``.
-- The A0 sign-off met every budget in both modes at SS, TT and FF, with a worst setup slack of +44.1 ps and a
-  worst hold slack of +1.1 ps over the whole block (run s09). The slack at the ports of each edge was not
+- The A0 sign-off met every budget in both modes at SS, TT and FF, with a worst setup slack of +55.9 ps and a
+  worst hold slack of +2.0 ps over the whole block (run s27). The slack at the ports of each edge was not
   recorded by edge.
 - In functional mode the scan pins carry no data, and they take the south edge's budget against ``axi_clk``. Each
   chain begins and ends at an ``axi_clk`` flop.
-- B0 met every budget in both modes with a worst setup slack of +65.1 ps and a worst hold slack of +5.8 ps
-  (run s10).
+- B0 met every budget in both modes with a worst setup slack of +64.4 ps and a worst hold slack of +5.6 ps
+  (run s27).
 
 Supply
 ======
@@ -856,22 +858,17 @@ B0 after ECO 1 is a drop-in for B0:
 - The die is B0's, 269.676 x 192.510 um, with B0's pins, pin order and layers on every edge.
 - The clocks, port budgets, latency of 7 cycles and throughput of one operation a cycle are B0's.
 - The placement and clock tree are B0's apart from the patch, which adds 12 gates at the inputs of the changed
-  registers, removes none and routes 31 nets again. Every other net keeps B0's wiring. The ``clk`` insertion at SS
-  is 256.2 to 300.3 ps with 44.1 ps of skew, as in B0's final layout (run e04, the flow's timing).
+  registers, removes none and routes 32 nets again. Every other net keeps B0's wiring. The ``clk`` insertion at SS
+  is 257.5 to 301.8 ps with 44.3 ps of skew, as in B0's final layout (``make clock-check``).
 
-``make eco VARIANT=b0_eco1`` builds the ECO's layout from B0's final layout. ``make handoff-views
-VARIANT=b0_eco1`` then builds its hand-off views and copies the abstract (``arras_gfu.lef``), the timing models at
-SS, TT and FF and the pin order into ``views/b0_eco1/``.
+``make eco VARIANT=b0_eco1`` builds the ECO's layout from B0's final layout, which carries spare cells. ``make
+handoff-views VARIANT=b0_eco1`` then builds its hand-off views and copies the abstract (``arras_gfu.lef``), the
+timing models at SS, TT and FF and the pin order into ``views/b0_eco1/``.
 
-The closing run s16 passed 30 checks, among them timing in both modes at SS, TT and FF (setup +63.4 ps, hold
-+5.8 ps at FF), the static drop, DRC, LVS, equivalence to the patched RTL and its synthesis, the bench with the
-STATUS write run, all planted faults, and the patch's goals (12 cells added, none removed, 31 nets rerouted). Its
-one failure was the pending row of release 1.2's larger patch, which was then removed. Every net outside the patch
-keeps B0's wiring.
-
-In release 1.4 B0 carries spare cells, and ECO 1 is made again on that base with the same patch. Its closing run
-s22 gave SIGNOFF PASS with 31 checks passed: setup +57.3 ps at SS, hold +2.7 ps at FF, drop 1.75% (VSS), 12
-cells added and 31 nets rerouted. The hand-off views under ``views/b0_eco1/`` are those of that layout.
+The closing run s27 gave SIGNOFF PASS with 31 checks passed, among them timing in both modes at SS, TT and FF
+(setup +63.7 ps, hold +5.6 ps at FF), the static drop (1.76%), DRC, LVS, equivalence to the patched RTL and its
+synthesis, the bench with the STATUS write run, all planted faults, ``frozen`` against B0 and the patch's goals
+(12 cells added, none removed, 32 nets rerouted).
 
 B0 after ECO 2
 ==============
@@ -885,16 +882,16 @@ It is a drop-in for B0 after ECO 1 in every view but the masks it changes:
 - Die, pins, pin order, clocks, port budgets, latency and throughput are B0's.
 - Every cell, filler and spare stays where it is. The patch takes eight OR2 spares of the set beside the POLY
   registers and adds, removes, resizes and moves no cell.
-- ECO 2 changes five layers: M1, V1, M2, V2 and M3. Sign-off's ``frozen`` check of closing run s24 found 0 changes
+- ECO 2 changes five layers: M1, V1, M2, V2 and M3. Sign-off's ``frozen`` check of closing run s27 found 0 changes
   on the base layers and on V0, V3 to V9, M4 to M9 and Pad. M1 changes only through the enclosures of the V1 vias
   added and removed, all of which lie within the pins' own M1, so the drawn M1 is the same; a chip team that
   counts drawn shapes can reuse the M1 mask, one that counts vias on both layers remakes it.
-- The ``rst_n`` paths through the eight new loads of ``net8382`` set the worst setup slack, +51.9 ps at SS in s24
-  (B0 after ECO 1: +57.3 ps). Hold at FF is +2.7 ps.
+- The worst setup slack is +48.8 ps at SS in s27 (B0 after ECO 1: +63.7 ps), on a POLY 0 register through its
+  new gate. Hold at FF is +5.6 ps.
 
 ``make eco VARIANT=b0_eco2`` builds the layout from B0 after ECO 1's final layout, and ``make handoff-views
-VARIANT=b0_eco2`` its views into ``views/b0_eco2/``. The closing run s24 passed 30 checks, among them ``frozen``,
-the goals (0 cells added, removed, resized or moved, 20 nets rerouted), DRC, LVS and the drop (1.75% VSS). Its
+VARIANT=b0_eco2`` its views into ``views/b0_eco2/``. The closing run s27 passed 30 checks, among them ``frozen``,
+the goals (0 cells added, removed, resized or moved, 20 nets rerouted), DRC, LVS and the drop (1.76%). Its
 sign-off equivalence left one stream register undecided at the check's fixed SAT limit; the flow's own proof of
 the final netlist against the patched RTL passes, and the level is listed as not signed off in ``signoff/pending``.
 

@@ -920,17 +920,17 @@ read, so ``ack_rdata[0]`` takes that net again and ECO 1's gate is left without 
 
 The asserted reset is taken from a net of the ``rst_n`` tree that already carries it, found by function, and
 never from the branch that feeds the pattern macros, which holds B0's worst setup path (``rst_n`` to
-``u_permute.g_macro[7]``). The script chose ``net8382``, a buffer output of the tree with 21 loads, 4 um from the
+``u_permute.g_macro[7]``). The script chose ``net2032``, a buffer output of the tree with 28 loads, 5 um from the
 patched registers. It only gains the eight OR2 inputs, so it keeps its wiring and gets a branch from the new pins to
-its nearest old pin.
+its nearest old pin that the router can reach. The nearest, an OR4 input (``_072142_/D``), has no access point
+with the other nets' wiring held, so the branch ends at the next, ``_072148_/B``, 4.4 um from the new pins.
 
-The tree from the ``rst_n`` port runs through the input buffer and two inverters to ``_009572_``, the asserted
-reset, which has five loads. The pattern-macro branch leaves ``_009572_`` through the OR3 gate ``_072768_`` into
-the macros' address and enable logic. ``net8382`` lies on another branch of ``_009572_``, four buffer levels down
-(``rebuffer8378``, ``rebuffer1915``, ``rebuffer8383`` and ``rebuffer8381``), so the eight new loads slow only the
-last of those buffers and leave the arrival at the pattern macros as it was. The ``rst_n`` paths through
-``net8382`` to the POLY registers become the design's worst setup paths after ECO 2; the design review (row SP-3)
-gives the slack before and after.
+The tree from the ``rst_n`` port runs through two inverters to ``net4779``, a buffered copy of the pin. The
+pattern-macro branch leaves there through the AND3 gate ``_077811_`` into the macros' address and enable logic.
+The inverter ``_052834_`` gives the asserted reset, ``_011862_``, and ``net2032`` lies five levels below it
+(``rebuffer5279``, ``rebuffer8190``, ``rebuffer8195``, ``rebuffer8199`` and ``rebuffer2032``), so the eight new
+loads slow only the last of those buffers and leave the arrival at the pattern macros as it was. The design review
+(row SP-3) gives the slack of the ``rst_n`` paths before and after.
 
 The goals were derived from the patch before the first routing run, counted as sign-off counts them:
 
@@ -947,7 +947,7 @@ The goals were derived from the patch before the first routing run, counted as s
    * - ``nets_rerouted``
      - 20
      - 8 new nets (the OR2 outputs to the D pins); the 8 old D nets, which lose their D pin and gain an OR2 input;
-       ``net8382``, which gains the 8 OR2 B inputs; the tie net ``spare_wide3_high``, which loses the 16 OR2
+       ``net2032``, which gains the 8 OR2 B inputs; the tie net ``spare_wide3_high``, which loses the 16 OR2
        inputs; ECO 1's ``eco1_net_id_bit_0``, which loses ``ack_rdata[0]``; and the B1 net of ECO 1's ID gate,
        which gains it
    * - ``die_area_um2``
@@ -966,8 +966,8 @@ An old net that loses a pin is cut at that pin instead of being routed again. Th
 pin go, then any via or patch left with nothing on one side, because a via's enclosure alone is below the minimum
 area. The wire that reached the pin stays, hanging from the rest of the net. It is a whole routed piece, so it
 meets the minimum area, and the driver's diffusion protects it for antennas. A net that also gains a pin gets a
-branch from the new pin to its kept wiring, and a net whose cut leaves no wiring (the old D net of bit 19, which ran
-on M2 over the D pin) is routed whole. The tie net ``spare_wide3_high`` and ECO 1's ``eco1_net_id_bit_0``, which
+branch from the new pin to its kept wiring, and a net whose cut would leave no wiring is routed whole (on the
+present base none is). The tie net ``spare_wide3_high`` and ECO 1's ``eco1_net_id_bit_0``, which
 only lose pins, are cut and not routed at all. A first trial that also removed the wire reaching each pin left a
 via without its lower wire on the old D net of bit 3, whose stub ran on M4, and removing that via changed V3 and
 M4 as well.

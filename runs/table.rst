@@ -546,6 +546,51 @@ not timed before the clock tree.
      - n/a
      - 0 (deck)
      - 8,403
+   * - `s27`_ A0
+     - c4f43ab
+     - sign-off, PASS
+     - +55.9
+     - 0
+     - +2.0
+     - n/a
+     - 0 (deck)
+     - 8,233
+   * - `s27`_ B0
+     - 7fddb72
+     - sign-off, PASS
+     - +64.4
+     - 0
+     - +5.6
+     - n/a
+     - 0 (deck)
+     - 8,339
+   * - `s27`_ fast
+     - 7fddb72
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +3.5
+     - n/a
+     - 0 (deck)
+     - 8,476
+   * - `s27`_ B0 ECO 1
+     - 0d622f0
+     - sign-off, PASS
+     - +63.7
+     - 0
+     - +5.6
+     - n/a
+     - 0 (deck)
+     - 8,341
+   * - `s27`_ B0 ECO 2
+     - 422a324
+     - sign-off, OPEN (equiv, tool row)
+     - +48.8
+     - 0
+     - +5.6
+     - n/a
+     - 0 (deck)
+     - 8,341
 
 .. _s01: s01_first_synthesis.rst
 .. _p01: p01_first_placement.rst
@@ -584,3 +629,4 @@ not timed before the clock tree.
 .. _s18: s18_release_1_4_closing.rst
 .. _s22: s22_release_1_4_eco.rst
 .. _s26: s26_release_1_4.rst
+.. _s27: s27_core_reset_readies.rst

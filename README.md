@@ -13,34 +13,39 @@ A0, B0, the fast grade, B0 after ECO 1 and B0 after ECO 2.
 
 ![A0, routed: macros, cells and clock nets](doc/layout_a0.png)
 
-**Release 1.4 is commit 0f64ab6 (later commits change documents only). B0 and the fast grade carry spare cells,
-B0 after ECO 1 is made again on that base, and B0 after ECO 2 (level `arras_gfu_b0_eco2`: POLY 0 resets to
-0x001D100B and the ID reads 0x47465503) is made in the metal layers alone, changing M1, V1, M2, V2 and M3. A0, B0,
-the fast grade and B0 after ECO 1 are signed off; B0 after ECO 2 is not: the sign-off equivalence leaves one
-register undecided (see Open).** From clean clones of 0f64ab6 with empty build folders, `make signoff
-SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for A0, B0, the fast grade and B0 after ECO 1, each with every figure
-equal to the record and every own check passing, and SIGNOFF FAIL for B0 after ECO 2 on `equiv` alone (run
-[s26](runs/s26_release_1_4.rst)). B0's first release run was killed for want of memory beside A0's and passed
-when run again. The table's figures come from the closing runs s18 (B0, at 283a59e), s22 (B0 after ECO 1, at
-99def13), s24 (B0 after ECO 2, at ceccd08) and s25 (fast grade, at 8f4c497), all with `--record`, and B0's drop
-from `signoff run --only ir` on s18's layout at ceccd08; the release runs gave the same figures.
+**Current figures come from the closing runs s27 (`make signoff SIGNOFF_FLAGS=--record` on each level; A0 at
+c4f43ab, B0 and the fast grade at 7fddb72, B0 after ECO 1 at 0d622f0, B0 after ECO 2 at 422a324). A0, B0, the fast grade and B0 after ECO 1 are signed off; B0 after ECO 2 is not: the sign-off equivalence leaves one register undecided (see Open).** Since release 1.4 the AXI
+readies close at the `axi_clk` edge at which `rst_n` is sampled 0, so that a transfer is taken a whole `axi_clk`
+cycle into the core reset no longer (only the one at the reset's first edge remains, answered SLVERR, as the
+interface document's Resets section states), and the constraints derate the SRAM macros' setup and hold checks by
+10% as well as their delays, so a macro input's hold is timed at 55 ps. Every level was laid out again from its
+scripts, and ECO 1 and ECO 2 were made again on the new B0 base; no release run has been made of this state (run
+[s27](runs/s27_core_reset_readies.rst)).
 
-| item | B0 with spares (s18) | fast grade with spares (s25) | B0 after ECO 1 (s22) | B0 after ECO 2 (s24) |
-|---|---|---|---|---|
-| verdict | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | SIGNOFF OPEN, 30 passed; `equiv` open on its tool row |
-| setup at SS, hold at FF | +57.3 ps, +2.7 ps | +24.3 ps, +5.3 ps | +57.3 ps, +2.7 ps | +51.9 ps, +2.7 ps |
-| drop VDD, VSS | 1.63%, 1.75% | 1.84%, 1.68% (s19: 2.20% VSS) | 1.63%, 1.75% | 1.63%, 1.75% |
-| spare sets | 91 general and 5 register-width, 1,374 cells, 138.1 um2; farthest register outside the channels 16.0 um (`make spare-check`) | the same counts | B0's | 8 OR2 of `spare_wide3` taken, 1,366 spare cells left |
-| patch size | | | 12 cells added, 31 nets | 0 cells added, removed, resized or moved, 20 nets (goals met exactly); `frozen` finds 0 changes on the base layers, V0, V3 to V9, M4 to M9 and Pad |
-| `clk` insertion, skew at SS (flow) | 253.0 to 295.5 ps, 42.5 ps | 241.4 to 294.7 ps, 53.3 ps (`make clock-check`) | as B0 | as B0 |
-| coverage, mutants, faults | | | 99.30%, 98.56%; 100%, 95%; 10 of 10 | 99.30%, 98.56%; 100%, 95%; 11 of 11 |
+| item | A0 | B0 with spares | fast grade | B0 after ECO 1 | B0 after ECO 2 |
+|---|---|---|---|---|---|
+| verdict | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed | SIGNOFF OPEN, 30 passed; `equiv` open on its tool row |
+| setup at SS, hold at FF | +55.9 ps, +2.0 ps | +64.4 ps, +5.6 ps | +23.9 ps, +3.5 ps | +63.7 ps, +5.6 ps | +48.8 ps, +5.6 ps |
+| worst hold endpoint | pattern macro 6, hold timed at 55 ps | context macro 2, 55 ps | pattern macro 7, 55 ps | as B0 | as B0 |
+| drop (worst rail) | 1.73% | 1.76% | 1.84% | 1.76% | 1.76% |
+| `clk` insertion, skew at SS (`make clock-check`) | 253.5 to 299.7 ps, 46.2 ps | 257.5 to 301.8 ps, 44.3 ps | 247.2 to 290.4 ps, 43.2 ps | as B0 | as B0 |
+| spare sets | | 83 general and 5 register-width, 1,262 cells (`make spare-check`) | 92 and 5, 1,388 cells | B0's | 8 OR2 of `spare_wide3` taken |
+| patch size | | | | 12 cells added, 32 nets (goals met exactly) | 0 cells added, removed, resized or moved, 20 nets (goals met exactly); `frozen` finds 0 changes on the base layers, V0, V3 to V9, M4 to M9 and Pad |
+| coverage, mutants, faults | 99.30%, 98.55%; 100%, 95%; 10 of 10 | the same | the same | 99.30%, 98.56%; 100%, 95%; 11 of 11 | 99.30%, 98.56%; 100%, 95%; 12 of 12 |
 
 Every own check passed in each of these runs. ECO 2's sign-off equivalence stands in `signoff/pending` as a
 'tool:' row: the check stops one stream register at its fixed SAT conflict limit, which `patience` does not
 raise, and the flow's own proof of the final netlist against the patched RTL (`make final-equivalence`) stands
 in. The specification's sections Spare cells, ECO 1 in metal only and ECO 2 in metal only describe the stage and
-the patches; `doc/spare_map_b0.png` shows the sets and `doc/layout_b0_eco2_area.png` ECO 2's changed area. The
-runs are recorded in [s18](runs/s18_release_1_4_closing.rst) and [s22](runs/s22_release_1_4_eco.rst).
+the patches; `doc/spare_map_b0.png` shows the sets and `doc/layout_b0_eco2_area.png` ECO 2's changed area.
+
+Release 1.4 is commit 0f64ab6 (later commits of it change documents only). It put spare cells into B0 and the
+fast grade, made ECO 1 again on that base and ECO 2 in the metal layers alone. From clean clones of 0f64ab6, `make
+signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for A0, B0, the fast grade and B0 after ECO 1, and SIGNOFF FAIL
+for B0 after ECO 2 on `equiv` alone (run [s26](runs/s26_release_1_4.rst); closing runs
+[s18](runs/s18_release_1_4_closing.rst) and [s22](runs/s22_release_1_4_eco.rst)). Its layouts still take a
+transfer a whole `axi_clk` cycle into the core reset, and their macro hold was timed at 50 ps (+1.1 ps in A0,
++2.7 ps in B0).
 
 Release 1.3 is commit c7e6f9d, and every level of it was signed off. In it B0 after ECO 1 (level
 `arras_gfu_b0_eco1`) is made by a patch of 12 gates at the inputs of the 11 changed registers, which keeps B0's
@@ -67,36 +72,36 @@ and every own check passing (run [s12](runs/s12_release_1_1.rst)). Release 1.0 i
 
 ## Targets and results
 
-Figures are from the sign-off command unless a make target is named. A0's come from its closing run s09 and
-B0's from its closing run s10, both at commit 537f358, the layout of release 1.0. The fast grade's come from its
-closing run s11 at commit 5cb4719, and those of B0 after ECO 1 from its closing run s16 at commit 6ea4783. Where the fast grade's target differs, the specification column gives it
-after a semicolon.
+Figures are from the sign-off command unless a make target is named, and come from the closing runs s27 (A0 at
+c4f43ab, B0 and the fast grade at 7fddb72, B0 after ECO 1 at 0d622f0). B0 after ECO 2's are in the table above.
+The outline, pin, layer, DRC, scan and four-state rows were measured again in those runs and are unchanged. Where
+the fast grade's target differs, the specification column gives it after a semicolon.
 
 | target | specification | A0 | B0 | fast grade | B0 after ECO 1 |
 |---|---|---|---|---|---|
-| core clock | 943.4 ps (1.06 GHz) at SS; 833.3 ps (1.2 GHz) | setup +44.1 ps, hold +1.1 ps at FF, both modes, SS/TT/FF | setup +65.1 ps, hold +5.8 ps at FF | setup +25.8 ps, hold +4.8 ps at FF | setup +63.4 ps, hold +5.8 ps at FF (s16) |
+| core clock | 943.4 ps (1.06 GHz) at SS; 833.3 ps (1.2 GHz) | setup +55.9 ps, hold +2.0 ps at FF, both modes, SS/TT/FF | setup +64.4 ps, hold +5.6 ps at FF | setup +23.9 ps, hold +3.5 ps at FF | setup +63.7 ps, hold +5.6 ps at FF |
 | AXI clock | 1886.8 ps, edge-aligned; 1666.6 ps | timed in the same run | same | same | same |
 | port budgets | north 425 ps in, 380 ps out, west 470, east 520, south 750; 375.5, 335.7, 415.2, 459.4, 662.5 ps | met (`slack`) | met | met | met |
-| insertion delay | 350 ps at most | 300.5 ps (`clk`), 292.0 ps (`axi_clk`) at SS, `make clock-check` | 300.3 ps (`clk`), 273.3 ps (`axi_clk`) at SS | 283.0 ps (`clk`), 267.1 ps (`axi_clk`) at SS | 300.3 ps (`clk`) at SS |
-| skew | 80 ps at most | 42.9 ps (`clk`), 7.7 ps (`axi_clk`) at SS, `make clock-check` | 44.1 ps (`clk`), 10.3 ps (`axi_clk`) at SS | 43.7 ps (`clk`), 9.8 ps (`axi_clk`) at SS | 44.1 ps (`clk`) at SS |
-| port registers | within 47 ps of the mean; 41.66 ps | 20.2 ps | 10.4 ps | 19.9 ps | 10.4 ps |
+| insertion delay | 350 ps at most | 299.7 ps (`clk`), 303.1 ps (`axi_clk`) at SS, `make clock-check` | 301.8 ps (`clk`), 303.4 ps (`axi_clk`) at SS | 290.4 ps (`clk`), 268.8 ps (`axi_clk`) at SS | 301.8 ps (`clk`), 303.4 ps (`axi_clk`) at SS |
+| skew | 80 ps at most | 46.2 ps (`clk`), 19.7 ps (`axi_clk`) at SS, `make clock-check` | 44.3 ps (`clk`), 13.0 ps (`axi_clk`) at SS | 43.2 ps (`clk`), 8.8 ps (`axi_clk`) at SS | 44.3 ps (`clk`), 13.0 ps (`axi_clk`) at SS |
+| port registers | within 47 ps of the mean; 41.66 ps | 12.2 ps | 12.2 ps | 18.1 ps | 12.3 ps |
 | latency, throughput | 7 cycles, 1,000 per 1,000 cycles | 7, 1,000 (bench) | same netlist | 7, 1,000 (bench at 833.3 ps) | 7, 1,000 (patched bench) |
-| lanes and size | 16 lanes, about 50,000 cells | 16 lanes, 48,336 cells synthesized, 57,272 placed | 58,229 placed | 49,112 synthesized, 58,658 placed | 48,479 synthesized from the patched RTL, 58,241 placed; patch of 12 cells added, none removed, 31 nets rerouted |
-| Vt mix | SLVT 35% of cells at most | 3.28% of placed cells, `make vt-check` | 4.70% | 13.92% | 4.70% |
+| lanes and size | 16 lanes, about 50,000 cells | 16 lanes, 48,284 cells synthesized, 57,440 placed | 58,715 placed | 49,326 synthesized, 60,334 placed | 48,377 synthesized from the patched RTL, 58,727 placed; patch of 12 cells added, none removed, 32 nets rerouted |
+| Vt mix | SLVT 35% of cells at most | 4.88% of placed cells, `make vt-check` | 3.66% | 13.41% | 3.66% |
 | outline | width 1.6 x height; 42% (A0), 48% (B0); B0's die | 308.016 x 192.510 um, 42.04% at start | 269.676 x 192.510 um, 48.07% at start | 269.676 x 192.510 um (`goals`) | B0's die, unchanged (`frozen`) |
 | die area | 59,297 um2 (A0), 51,916 um2 (B0 and fast grade) | 59,296 um2 | 51,915 um2 | 51,915 um2 | 51,915 um2 |
 | pins | B0: north, west, south unmoved against A0; fast grade: every edge unmoved against B0 | | 1,206 of 1,206 kept against A0, `make pin-compare` | 1,206 of 1,206 kept against B0, `frozen` passes | 1,206 of 1,206 kept against A0; `frozen` holds pins, order and outline to B0 |
 | layers | M1 to M7 signal, M8 and M9 power | `routing` passes; power takes at most 4.00% of M3 to M7 (M5), `make floorplan-check` | `routing` passes; at most 4.11% (M5) | `routing` passes; at most 4.43% (M5) | `routing` passes; at most 4.11% (M5) |
-| static IR drop | 2% per rail; macros at 2.27 and 1.36 mW | 1.57% VDD, 1.75% VSS (12.3 mV) | 1.63% VDD, 1.75% VSS | 1.84% VDD (12.9 mV), 1.78% VSS (12.5 mV) | 1.63% VDD (11.4 mV), 1.75% VSS (12.2 mV) |
+| static IR drop | 2% per rail; macros at 2.27 and 1.36 mW | 1.73% on the worst rail (12.1 mV) | 1.76% (12.3 mV) | 1.84% (12.9 mV) | 1.76% (12.3 mV) |
 | DRC, LVS | clean | both pass | both pass | both pass | both pass |
 | scan | 8 chains within 10% | 845 or 846 flops a chain, 16 lockup latches, `make floorplan-check` | A0's chains | own chains, 845 or 846 flops, 16 lockup latches | B0's chains |
 | scan shift | every chain shifts | 175,896 comparisons, no mismatch, `make scan-sim` | 175,896 comparisons, no mismatch | 175,896 comparisons, no mismatch | 175,896 comparisons, no mismatch |
 | control outputs after reset | none unknown | none, inputs at 0 and at X, `make xprop` | same RTL | same RTL, passes | patched RTL, passes |
 | coverage, mutants | 90% lines and branches; 26/30, 14/20 | 99.30%, 98.55%; 100%, 95% | same RTL | 99.30%, 98.55%; 100%, 95% | 99.30%, 98.56%; 100%, 95% |
-| planted faults | each caught | 9 of 9 (`faults`) | 9 of 9 | 9 of 9 | 10 of 10, the ECO's own among them |
+| planted faults | each caught | 10 of 10 (`faults`) | 10 of 10 | 10 of 10 | 11 of 11, the ECO's own among them |
 | equivalence, RTL match | proved | `equiv` and `rtl` pass | pass; `frozen` holds ports, logic and pin order to A0 | pass; `frozen` holds ports, pins, pin order and outline to B0 | pass against the patched RTL and its synthesis; `frozen` holds placement and clock tree to B0 |
-| power on the workload | reported | 138.6 mW at TT, 99.6 mW in the macros (estimate) | 139.7 mW at TT (estimate) | 158.3 mW at TT, 112.6 mW in the macros (estimate) | 139.7 mW at TT, 99.5 mW in the macros (estimate) |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (30 passed), release run 31 | SIGNOFF PASS (31 passed), release run 32 | SIGNOFF PASS (31 passed), release run 32 | SIGNOFF FAIL in s16 on the stale pending row alone (30 passed); release run SIGNOFF PASS, 32 passed |
+| power on the workload | reported | 139.6 mW at TT, 99.5 mW in the macros (estimate) | 139.8 mW at TT (estimate) | 158.0 mW at TT, 112.6 mW in the macros (estimate) | 139.8 mW at TT, 99.5 mW in the macros (estimate) |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (30 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |
 
 Paths through the SRAM macros, the drop and the power rest on typical-only SRAM views and are estimates.
 
@@ -126,7 +131,7 @@ Closed:
   stage on B0's routed database (`make eco VARIANT=b0_eco1`): changed registers found by an equivalence points
   search, a gate-level patch at their inputs (`eco/eco1/patch.txt`) whose terms are found in the routed netlist by
   function, the edited netlist proved equal to the patched RTL before placement, 12 cells added with every old gate
-  kept and no cell of B0 moved, the 31 changed nets routed with every other net's wiring held (runs
+  kept and no cell of B0 moved, the changed nets (32 on the present base) routed with every other net's wiring held (runs
   [e03](runs/e03_eco_register_inputs.rst), [e04](runs/e04_eco_register_layout.rst)). Hand-off views under
   `views/b0_eco1/`, closing run [s16](runs/s16_eco1_register_inputs_closing.rst).
 - Release 1.2 (9239008): A0, B0 and the fast grade pass their release runs again, with figures equal to the record
@@ -144,28 +149,39 @@ Closed:
   record).
 - Release 1.4 (0f64ab6): release runs of the five levels from clean clones; four pass, B0 after ECO 2 fails on
   `equiv` alone (s26).
+- The AXI readies also take `rst_n` as sampled at their own `axi_clk` edge, so no transfer is taken a whole
+  `axi_clk` cycle into the core reset (bench check in every run, `core_reset` sweep, planted fault
+  `core_reset_ready_late`). The macros' setup and hold checks carry the 10% derate in both modes. A0, B0 and
+  the fast grade were laid out again, ECO 1 (its keep term now a NAND4, 32 nets) and ECO 2 (a branch moves off a
+  shut-in junction pin) made again on the new B0, and every level closed in s27. No ECO script or patch became
+  unused.
 
 Open:
-- B0 after ECO 2 is not signed off: `equiv` leaves `u_stream.result_p4[9]` undecided at the check's fixed SAT
+- B0 after ECO 2 is not signed off: `equiv` leaves `u_stream.result_p4[11]` undecided at the check's fixed SAT
   conflict limit (a 'tool:' row in `signoff/pending`); the flow's own proof of its final netlist passes.
 
 Open, and not counted against a target:
-- The plan's insertion aim of 300 ps at SS is missed by 0.5 ps in A0 and 0.3 ps in B0 and B0 after ECO 1 (cap
-  350 ps met).
+- The plan's insertion aim of 300 ps at SS is missed by 1.8 ps in B0 and both ECO levels (301.8 ps, cap 350 ps
+  met); A0 meets it at 299.7 ps (s27).
 - In B0 after ECO 1 the unchanged bits of the AXI read response lose up to 72.5 ps of setup, because two terms of
   the read multiplexer also feed the patch; they keep more than +157 ps in the flow's timing (e04).
 - Sign-off's mutant run cannot build a bench that looks inside the design, so one lane-valid mutant that no port
   shows still survives there. `make reset-state` catches it ([design review](doc/design_review.rst), row T-1).
 - A buffer tree for `rst_n` designed from the west pin lost 5.4 ps against the one that synthesis and the repair
-  stages build (r03), so the fast grade keeps the latter. Its `rst_n` paths keep +28.3 ps at SS in s11.
+  stages build (r03), so the fast grade keeps the latter. Its worst `rst_n` paths, now those into the AXI readies,
+  keep +72.3 ps at SS in the flow's timing (s27).
 - DRC judges a drawn sample of windows of about 10 um in every run: 124 of A0's 620, and 108 of the 540 of B0, of
   the fast grade and of B0 after ECO 1. Four more seeds on the fast grade's final layout, with its closing run, covered 266 of its 540
   windows (s11). The rest of that layout, and the windows that no run drew in A0, B0 and B0 after ECO 1, were not
   checked by the deck.
+- ECO 2's new loads on `net2032` move 114 endpoint checks outside the patch by up to 6.5 ps of setup (`make
+  eco-slack`), and its final stage's wiring check counts 80 dead ends of the hanging cut wires, where sign-off's
+  routing check finds no open (s27).
+- No release run has been made of the state after release 1.4; s27's are closing runs with `--record`.
 - Two sign-off runs side by side at eight jobs can run out of memory, as the fast grade's first release run of
   release 1.3 (s17) and B0's of release 1.4 (s26) did; one at a time, or two at four jobs, ran clean.
 
-`signoff/pending` lists the one item of release 1.4 that is not signed off.
+`signoff/pending` lists the one item that is not signed off.
 
 ## Running
 
