@@ -227,7 +227,7 @@ period, and the block has no crossing logic or synchronizers. The chip must prov
 Insertion
 ---------
 
-The block's own tree starts at each clock pin. ``make clock-check`` measured the routed A0 layout of run s09 at
+The block's own tree starts at each clock pin. ``make clock-check`` measured the routed A0 layout of run s27 at
 each corner in its own session, on extracted parasitics with the 5% derates, at every flop and macro clock pin:
 
 .. list-table::
@@ -242,50 +242,52 @@ each corner in its own session, on extracted parasitics with the 5% derates, at 
      - skew (ps)
    * - SS
      - ``clk``
-     - 257.5
-     - 282.3
-     - 300.5
-     - 42.9
+     - 253.5
+     - 285.0
+     - 299.7
+     - 46.2
    * - SS
      - ``axi_clk``
-     - 284.3
-     - 286.7
-     - 292.0
-     - 7.7
+     - 283.4
+     - 296.2
+     - 303.1
+     - 19.7
    * - TT
      - ``clk``
-     - 191.1
-     - 210.3
-     - 224.6
-     - 33.6
+     - 190.1
+     - 212.4
+     - 223.3
+     - 33.1
    * - TT
      - ``axi_clk``
-     - 214.9
-     - 218.4
-     - 223.5
-     - 8.6
+     - 215.0
+     - 224.0
+     - 229.1
+     - 14.1
    * - FF
      - ``clk``
-     - 153.4
-     - 170.4
-     - 183.1
-     - 29.7
+     - 154.6
+     - 171.8
+     - 181.5
+     - 26.9
    * - FF
      - ``axi_clk``
-     - 175.6
-     - 179.6
-     - 185.4
-     - 9.8
+     - 174.4
+     - 182.7
+     - 188.1
+     - 13.6
 
-- The caps are 350 ps of insertion and 80 ps of skew. The macro clock pins arrive first (257.5 to 295.7 ps at
-  SS) and set the minimum of ``clk``.
-- The mean arrival of ``axi_clk`` lies 4.3, 8.1 and 9.3 ps after that of ``clk`` at SS, TT and FF.
+- The caps are 350 ps of insertion and 80 ps of skew, and every corner meets them. At SS the latest ``axi_clk``
+  pin (``u_axi.g_piece[6].staged[26]``) is 3.1 ps past the plan's aim of 300 ps, and ``clk`` meets it.
+- The macro clock pins arrive first (253.5 to 279.1 ps at SS) and set the minimum of ``clk``.
+- The mean arrival of ``axi_clk`` lies 11.2, 11.6 and 11.0 ps after that of ``clk`` at SS, TT and FF.
 - Registers on port paths lie within 20.2 ps of the mean arrival, against 47 ps allowed (run s09, sign-off's
   ``clocks`` check).
 - The timing models carry the insertion of both clocks at each corner as clock-tree path arcs.
-- B0 (run s10) has 300.3 ps of insertion and 44.1 ps of skew for ``clk`` at SS (``axi_clk`` 273.3 and 10.3 ps),
-  and its port registers lie within 10.4 ps of the mean arrival. There the mean arrival of ``axi_clk`` lies 17.7
-  ps before that of ``clk`` at SS.
+- B0 and both ECO levels, at SS in s27: ``clk`` 257.5 to 301.8 ps with 44.3 ps of skew, ``axi_clk`` 290.4 to
+  303.4 ps with 13.0 ps, so both clocks are past the aim by 1.8 and 3.4 ps. The mean arrival of ``axi_clk`` lies
+  11.7 ps after that of ``clk``. TT and FF meet the aims (``axi_clk`` at most 229.6 and 188.4 ps). B0's port
+  registers lay within 10.4 ps of the mean arrival in run s10.
 
 Resets
 ======
@@ -756,8 +758,8 @@ B0's. In shift every port keeps 750 ps each way at 10 ns. The constraints are th
 period and the budgets set for the grade (``CLOCK_PERIOD_PS`` and the five budget variables), and the hand-off
 constraints of the grade hold them resolved.
 
-The closing run of the grade (s11) met every budget in both modes at SS, TT and FF, with a worst setup slack of
-+25.8 ps at SS and a worst hold slack of +4.8 ps at FF. ``make clock-check`` measured the routed layout at each
+The closing run of the grade (s27) met every budget in both modes at SS, TT and FF, with a worst setup slack of
++23.9 ps at SS and a worst hold slack of +3.5 ps at FF. ``make clock-check`` measured its routed layout at each
 corner in its own session:
 
 .. list-table::
@@ -772,46 +774,47 @@ corner in its own session:
      - skew (ps)
    * - SS
      - ``clk``
-     - 239.3
-     - 269.3
-     - 283.0
-     - 43.7
+     - 247.2
+     - 273.3
+     - 290.4
+     - 43.2
    * - SS
      - ``axi_clk``
-     - 257.3
-     - 261.7
-     - 267.1
-     - 9.8
+     - 260.1
+     - 264.8
+     - 268.8
+     - 8.8
    * - TT
      - ``clk``
-     - 179.7
-     - 201.8
-     - 213.5
-     - 33.8
+     - 183.9
+     - 205.9
+     - 218.2
+     - 34.4
    * - TT
      - ``axi_clk``
-     - 197.9
-     - 200.8
+     - 198.3
+     - 201.3
      - 205.6
-     - 7.7
+     - 7.3
    * - FF
      - ``clk``
-     - 146.3
-     - 164.4
-     - 175.2
-     - 28.9
+     - 148.8
+     - 168.6
+     - 180.3
+     - 31.6
    * - FF
      - ``axi_clk``
-     - 163.5
-     - 166.0
-     - 170.5
-     - 6.9
+     - 162.0
+     - 165.2
+     - 169.7
+     - 7.7
 
-- The largest ``clk`` insertion at SS is 283.0 ps against B0's 300.3 ps, so a chip that swaps B0 for the fast
-  grade balances its clock tree to these figures.
-- The mean arrival of ``axi_clk`` lies 7.7 ps before that of ``clk`` at SS, 1.1 ps before it at TT and 1.7 ps
-  after it at FF.
-- Registers on port paths lie within 19.9 ps of the mean arrival at SS, against 41.66 ps allowed (sign-off's
+- The largest insertion at SS is 290.4 ps (``clk``) and 268.8 ps (``axi_clk``), inside the plan's aim of 300 ps,
+  against B0's 301.8 and 303.4 ps, so a chip that swaps B0 for the fast grade balances its clock tree to these
+  figures.
+- The mean arrival of ``axi_clk`` lies 8.5 ps before that of ``clk`` at SS, 4.6 ps before it at TT and 3.4 ps
+  before it at FF.
+- Registers on port paths lay within 19.9 ps of the mean arrival at SS, against 41.66 ps allowed (sign-off's
   ``clocks`` check in s11).
 
 Supply and views

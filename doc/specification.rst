@@ -1038,71 +1038,17 @@ M2 to M7.
 Insertion and skew
 ------------------
 
-``make clock-check`` measures the routed layout of run s06 (A0, commit f722cf1). Each corner is timed in a
-session of its own with that corner's libraries, on parasitics extracted from the routed wires with the
-platform's rules, and the functional constraints are read with propagated clocks, so the 5% derates apply.
-Insertion is the late rising arrival at every flop and macro clock pin, and skew is the spread of those arrivals
-within each clock. The check fails above the caps of 350 ps and 80 ps, and reports the aims of 300 ps and 60 ps.
+``make clock-check`` measures the routed layout of a level. Each corner is timed in a session of its own with that
+corner's libraries, on parasitics extracted from the routed wires with the platform's rules, and the functional
+constraints are read with propagated clocks, so the 5% derates apply. Insertion is the late rising arrival at
+every flop and macro clock pin, and skew is the spread of those arrivals within each clock. The check fails above
+the caps of 350 ps and 80 ps, and reports the aims of 300 ps and 60 ps.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 16 12 15 15 15 15
-
-   * - corner
-     - clock
-     - pins
-     - min (ps)
-     - mean (ps)
-     - max (ps)
-     - skew (ps)
-   * - SS
-     - ``clk``
-     - 6,412
-     - 268.4
-     - 294.8
-     - 313.3
-     - 44.9
-   * - SS
-     - ``axi_clk``
-     - 372
-     - 280.9
-     - 292.2
-     - 301.1
-     - 20.2
-   * - TT
-     - ``clk``
-     - 6,412
-     - 200.3
-     - 220.1
-     - 236.2
-     - 35.9
-   * - TT
-     - ``axi_clk``
-     - 372
-     - 217.5
-     - 223.2
-     - 231.9
-     - 14.3
-   * - FF
-     - ``clk``
-     - 6,412
-     - 162.7
-     - 178.5
-     - 192.8
-     - 30.1
-   * - FF
-     - ``axi_clk``
-     - 372
-     - 180.2
-     - 183.5
-     - 192.0
-     - 11.8
-
-Both clocks meet the caps at every corner. At SS the insertion is 36.7 ps inside its cap and 13.3 ps over the
-aim of 300 ps, which the plan set for a designed trunk that was not built. The skew meets its aim. The macro clock
-pins arrive first, from 268.4 to 290.7 ps at SS, and set the minimum. The mean arrival of ``axi_clk`` lies 2.6 ps
-before that of ``clk`` at SS and 3.2 and 5.0 ps after it at TT and FF. Sign-off puts every register on a port
-path within 15.9 ps of its clock's mean arrival, against the 47 ps allowed.
+The layouts of run s27 meet both caps at every corner, and the skew meets its aim everywhere. The insertion aim is
+met at TT and FF, and at SS it is missed on ``axi_clk`` in A0 (303.1 ps) and on both clocks in B0 and the two ECO
+levels (``clk`` 301.8 ps, ``axi_clk`` 303.4 ps). The fast grade meets it (290.4 and 268.8 ps). The aim was set for
+a designed trunk that was not built (Deviation from the plan). The macro clock pins arrive first and set the
+minimum of ``clk``. The integration notes give each corner's figures in their section Insertion.
 
 Gated nets
 ----------
@@ -1121,8 +1067,8 @@ Deviation from the plan
 The plan had a designed trunk on M6 and M7 with a double-width rule, from the west pins to the centre of the common
 span, feeding an H-tree of 16 taps, with the tree builder working only below the taps and each clock gate at its
 tile's tap. None of this was built. The tree builder's own tree from the pins met both caps at every routed run, so
-neither the designed trunk nor the H-tree was needed to meet them. Its insertion at SS is 13.3 ps over the 300 ps
-aim in run s06. The trunk rule is double spacing rather than double width, for the reason given above, and the
+neither the designed trunk nor the H-tree was needed to meet them. At SS it misses the 300 ps aim by up to 3.4 ps
+in A0 and B0 (Insertion and skew). The trunk rule is double spacing rather than double width, for the reason given above, and the
 gates are placed among their registers rather than at taps.
 
 B0 gets its own tree from the same settings.

@@ -139,9 +139,11 @@ The pending 'tool:' row stays, with the register named, and ``make final-equival
 alone. The final stage's wiring check counts 80 dead ends of hanging cut wires (53 on release 1.4's base), and
 sign-off's routing check finds no open.
 
-The clock check shows A0's ``clk`` insertion at SS at 299.7 ps, inside the plan's aim of 300 ps, and B0's and the
-ECO levels' at 301.8 ps, 1.8 ps over the aim (cap 350 ps met). No ECO script or patch became unused: both ECOs
-run every one of theirs on the new base.
+The clock check at SS gives A0 a worst insertion of 299.7 ps on ``clk``, inside the plan's aim of 300 ps, and
+303.1 ps on ``axi_clk`` (latest pin ``u_axi.g_piece[6].staged[26]``), 3.1 ps over it. B0 and the ECO levels
+have 301.8 ps on ``clk`` and 303.4 ps on ``axi_clk``, 1.8 and 3.4 ps over the aim. The fast grade is within it
+(290.4 and 268.8 ps). The cap of 350 ps is met at every level and corner, and TT and FF meet the aim. No ECO
+script or patch became unused: both ECOs run every one of theirs on the new base.
 
 Not run: release runs from clean clones; the earlier hold figures (+1.1 ps in A0, +2.7 ps in B0) were taken
 without the check derate and are not comparable with these.

@@ -28,7 +28,7 @@ scripts, and ECO 1 and ECO 2 were made again on the new B0 base; no release run 
 | setup at SS, hold at FF | +55.9 ps, +2.0 ps | +64.4 ps, +5.6 ps | +23.9 ps, +3.5 ps | +63.7 ps, +5.6 ps | +48.8 ps, +5.6 ps |
 | worst hold endpoint | pattern macro 6, hold timed at 55 ps | context macro 2, 55 ps | pattern macro 7, 55 ps | as B0 | as B0 |
 | drop (worst rail) | 1.73% | 1.76% | 1.84% | 1.76% | 1.76% |
-| `clk` insertion, skew at SS (`make clock-check`) | 253.5 to 299.7 ps, 46.2 ps | 257.5 to 301.8 ps, 44.3 ps | 247.2 to 290.4 ps, 43.2 ps | as B0 | as B0 |
+| insertion at SS, `clk` and `axi_clk` (`make clock-check`) | 253.5 to 299.7 ps, 283.4 to 303.1 ps | 257.5 to 301.8 ps, 290.4 to 303.4 ps | 247.2 to 290.4 ps, 260.1 to 268.8 ps | as B0 | as B0 |
 | spare sets | | 83 general and 5 register-width, 1,262 cells (`make spare-check`) | 92 and 5, 1,388 cells | B0's | 8 OR2 of `spare_wide3` taken |
 | patch size | | | | 12 cells added, 32 nets (goals met exactly) | 0 cells added, removed, resized or moved, 20 nets (goals met exactly); `frozen` finds 0 changes on the base layers, V0, V3 to V9, M4 to M9 and Pad |
 | coverage, mutants, faults | 99.30%, 98.55%; 100%, 95%; 10 of 10 | the same | the same | 99.30%, 98.56%; 100%, 95%; 11 of 11 | 99.30%, 98.56%; 100%, 95%; 12 of 12 |
@@ -161,8 +161,10 @@ Open:
   conflict limit (a 'tool:' row in `signoff/pending`); the flow's own proof of its final netlist passes.
 
 Open, and not counted against a target:
-- The plan's insertion aim of 300 ps at SS is missed by 1.8 ps in B0 and both ECO levels (301.8 ps, cap 350 ps
-  met); A0 meets it at 299.7 ps (s27).
+- The plan's insertion aim of 300 ps at SS is missed in four levels (cap of 350 ps met everywhere). The worst
+  insertion at SS is 299.7 ps for `clk` and 303.1 ps for `axi_clk` in A0, and 301.8 and 303.4 ps in B0, B0 after
+  ECO 1 and B0 after ECO 2. The fast grade is within the aim (290.4 and 268.8 ps). TT and FF meet it at every
+  level (`make clock-check` on the s27 layouts).
 - In B0 after ECO 1 the unchanged bits of the AXI read response lose up to 72.5 ps of setup, because two terms of
   the read multiplexer also feed the patch; they keep more than +157 ps in the flow's timing (e04).
 - Sign-off's mutant run cannot build a bench that looks inside the design, so one lane-valid mutant that no port
