@@ -135,6 +135,8 @@ SAT limit, as on release 1.4's base, now ``u_stream.result_p4[11]`` (there ``[9]
     SIGNOFF OPEN arras_gfu_b0_eco2 (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, record
 
 The pending 'tool:' row stays, with the register named, and ``make final-equivalence`` (EQUIVALENT) stands in.
+The check was run again alone (``--only equiv``) with sign-off 1.6d on a rebuild of this layout from an empty
+build folder, and left the same register undecided (396 s).
 ``frozen`` passed with the same table as before: the new routes, branches and cuts changed M1, V1, M2, V2 and M3
 alone. The final stage's wiring check counts 80 dead ends of hanging cut wires (53 on release 1.4's base), and
 sign-off's routing check finds no open.
